@@ -5,7 +5,8 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 CONFIG := signoff/chukar.toml
 
-.PHONY: all model cases test test-model fourstate bench unit lint signoff signoff-ci early clean
+.PHONY: all model cases test test-model fourstate bench unit lint signoff signoff-ci early clean \
+        scan-shift scan-shift-bad
 
 all: test
 
@@ -33,6 +34,13 @@ fourstate:
 	bash tests/fourstate/run.sh
 
 test: lint test-model fourstate bench
+
+# scan shift through every chain of the final netlist, and the same check on damaged copies
+scan-shift:
+	bash scripts/scan_shift.sh
+
+scan-shift-bad:
+	bash tests/scan/run_bad.sh
 
 # sign-off, function checks only
 signoff-ci:

@@ -23,10 +23,11 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = flow/parasitics.tcl
 
-# Synthesis
+# Synthesis. Booth multipliers, since array multipliers leave ripple carry chains of a dozen cells in
+# one stage.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_ARGS         = -noabc
+export SYNTH_ARGS         = -noabc -booth
 export ADDER_MAP_FILE     =
 
 # Allow the update engine's 64-entry step table, a case statement that Yosys reads as a ROM and maps to
@@ -55,10 +56,23 @@ export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/stream_registers.tcl
 export PRE_RESIZE_TCL        = flow/scan_stitch.tcl
 
+# Repair setup after resizing. CI sets PLACE_SETUP_REPAIR = 0, since it checks the placed structure and
+# not its timing, and the repair takes most of an hour.
+PLACE_SETUP_REPAIR          ?= 1
+export POST_RESIZE_TCL       = $(if $(filter 1,$(PLACE_SETUP_REPAIR)),flow/place_repair.tcl)
+
 # Let the legalizer move a buffer off a pair of abutted memories, 66 um wide
 export DETAIL_PLACEMENT_ARGS = -max_displacement {80 60}
 
-# Clock tree. Timing repair moves into the hook, after the constraints are read again.
+# Clock tree. The memories' clock pins leave the net before the tree and join the register tree after
+# it (flow/cts_pre.tcl, flow/cts.tcl), and the clock gates are balanced (flow/cts_balance.tcl). Timing
+# repair moves into the hook, after the constraints are read again.
+export PRE_CTS_TCL            = flow/cts_pre.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/cts.tcl
 export FLOW_SDC_FILE          = $(SDC_FILE)
+
+# The stock metric reports time every path again at each stage: the flow's own reports stand instead
+export SKIP_REPORT_METRICS    = 1

@@ -11,30 +11,33 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/flow.m
             DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK_HOME) NUM_CORES=$(FLOW_THREADS) \
             DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
-.PHONY: synth floorplan place place-report check-floorplan place-image
+.PHONY: synth floorplan place cts grt route finish place-report check-floorplan place-image
 
-synth floorplan place:
+# Run the flow up to a stage
+synth floorplan place cts grt route finish:
 	$(ORFS_MAKE) $@
 
-place-report: place
+# Report, check and draw what the last run left, without running the flow again
+place-report: $(FLOW_RESULTS)/3_place.odb
 	$(ORFS_MAKE) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
 
-check-floorplan: place
+check-floorplan: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_place.odb
 	CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.odb CHECK_PLACED=$(FLOW_RESULTS)/3_place.odb \
 	  CHECK_CHAINS=$(FLOW_RESULTS)/scan_chains.txt CHECK_CONFIG=flow/config.mk \
 	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/check_floorplan.tcl
 
-place-image: place
+place-image: $(FLOW_RESULTS)/3_place.odb
 	IMAGE_DATABASE=$(FLOW_RESULTS)/3_place.odb IMAGE_FILE=$(FLOW_WORK_HOME)/placement.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/place_image.tcl
 
 else
 
-# Rerun a stage when its hooks or settings change, not only its input database
+# Rerun a stage when the content of its settings or of its own scripts changes. Each settings file holds
+# the stage's variables and the checksums of its scripts, and is rewritten only when that text changes.
 define stage_settings
 $(OBJECTS_DIR)/$(1).settings: FORCE_SETTINGS
 	@mkdir -p $$(@D)
-	@echo '$(foreach name,$(2),$(name)=$($(name)))' > $$@.new
+	@{ echo '$(foreach name,$(2),$(name)=$($(name)))'; $(if $(3),sha1sum $(3);) true; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -42,19 +45,31 @@ endef
 FORCE_SETTINGS:
 
 $(eval $(call stage_settings,synth,VERILOG_FILES SDC_FILE SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_ARGS \
-  SYNTH_MEMORY_MAX_BITS ADDER_MAP_FILE ASAP7_USE_VT CORNER DONT_USE_CELLS ABC_AREA ADDITIONAL_LIBS))
+  SYNTH_MEMORY_MAX_BITS ADDER_MAP_FILE ASAP7_USE_VT CORNER DONT_USE_CELLS ABC_AREA ADDITIONAL_LIBS, \
+  $(VERILOG_FILES) $(SDC_FILE) constraints/grade.tcl))
 $(eval $(call stage_settings,floorplan,CORE_TARGET_UTILIZATION CORE_TARGET_ASPECT MACRO_ROWS_HALO_X \
   MACRO_ROWS_HALO_Y HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CORNERS SLOW_LIB_FILES FAST_LIB_FILES \
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SCAN_ENABLE_FREE))
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SCAN_ENABLE_FREE, \
+  flow/core_size.tcl flow/scan_swap.tcl flow/parasitics.tcl flow/fastroute.tcl flow/pins.tcl \
+  flow/macros.tcl flow/pdn.tcl))
 $(eval $(call stage_settings,place,PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
   CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT DETAIL_PLACEMENT_ARGS))
+$(eval $(call stage_settings,global_place,,flow/stream_registers.tcl))
+$(eval $(call stage_settings,resize,POST_RESIZE_TCL,flow/scan_stitch.tcl flow/place_repair.tcl))
+$(eval $(call stage_settings,cts,CTS_ARGS SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN \
+  SETUP_SLACK_MARGIN,flow/cts_pre.tcl flow/cts.tcl flow/cts_balance.tcl $(FLOW_SDC_FILE) \
+  constraints/grade.tcl))
+$(eval $(call stage_settings,grt,GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT, \
+  flow/fastroute.tcl))
+$(eval $(call stage_settings,route,DETAILED_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS))
 
 $(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil: $(OBJECTS_DIR)/synth.settings
-$(RESULTS_DIR)/1_synth.odb: constraints/grade.tcl
-$(RESULTS_DIR)/2_1_floorplan.odb: $(OBJECTS_DIR)/floorplan.settings flow/core_size.tcl flow/scan_swap.tcl \
-  flow/parasitics.tcl flow/fastroute.tcl
+$(RESULTS_DIR)/2_1_floorplan.odb: $(OBJECTS_DIR)/floorplan.settings
 $(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(OBJECTS_DIR)/place.settings
-$(RESULTS_DIR)/3_3_place_gp.odb: flow/stream_registers.tcl
-$(RESULTS_DIR)/3_4_place_resized.odb: flow/scan_stitch.tcl
+$(RESULTS_DIR)/3_3_place_gp.odb: $(OBJECTS_DIR)/global_place.settings
+$(RESULTS_DIR)/3_4_place_resized.odb: $(OBJECTS_DIR)/resize.settings
+$(RESULTS_DIR)/4_1_cts.odb: $(OBJECTS_DIR)/cts.settings
+$(RESULTS_DIR)/5_1_grt.odb: $(OBJECTS_DIR)/grt.settings
+$(RESULTS_DIR)/5_2_route.odb: $(OBJECTS_DIR)/route.settings
 
 endif

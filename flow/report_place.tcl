@@ -109,7 +109,7 @@ proc register_distance {ports direction} {
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
     set net [$bterm getNet]
     set registers {}
-    for {set hops 0} {$hops < 4 && $net ne "NULL"} {incr hops} {
+    for {set hops 0} {$hops < 12 && $net ne "NULL"} {incr hops} {
       set next NULL
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]

@@ -4,9 +4,10 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Find the registers that capture an input port or drive an output port, through buffers and inverters
-proc stream_registers {bterm direction} {
-  set registers {}
+# Find the registers that capture an input port or drive an output port, and the buffers and inverters
+# between them and the port
+proc stream_cells {bterm direction} {
+  set cells {}
   set nets [list [$bterm getNet]]
   while {[llength $nets]} {
     set nets [lassign $nets net]
@@ -18,8 +19,9 @@ proc stream_registers {bterm direction} {
         continue
       }
       if {[regexp {^(SDFH|DFFHQN)} $cell]} {
-        lappend registers $inst
+        lappend cells $inst
       } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
+        lappend cells $inst
         foreach other [$inst getITerms] {
           set next [expr {$direction eq "input" ? [$other isOutputSignal] : [$other isInputSignal]}]
           if {$next && [$other getNet] ne "NULL"} {
@@ -29,11 +31,12 @@ proc stream_registers {bterm direction} {
       }
     }
   }
-  return [lsort -unique $registers]
+  return [lsort -unique $cells]
 }
 
-# Move each stream register next to its pin after global placement, one micron inside the core edge.
-# Legalization then settles them within a few rows, well inside 20 um of the pins.
+# Move each stream register next to its pin after global placement, one micron inside the core edge,
+# with the buffers and inverters between them, so that no wire runs back into the core. Legalization
+# then settles them within a few rows, well inside 20 um of the pins.
 proc place_beside_pin {pattern direction} {
   upvar block block core core micron micron
   set moved 0
@@ -43,15 +46,17 @@ proc place_beside_pin {pattern direction} {
     }
     set pin [[lindex [$bterm getBPins] 0] getBBox]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    foreach register [stream_registers $bterm $direction] {
-      set width [[$register getMaster] getWidth]
+    foreach cell [stream_cells $bterm $direction] {
+      set width [[$cell getMaster] getWidth]
       if {$direction eq "input"} {
         set x [expr {[$core xMin] + $micron}]
       } else {
         set x [expr {[$core xMax] - $micron - $width}]
       }
-      $register setLocation $x $y
-      incr moved
+      $cell setLocation $x $y
+      if {[regexp {^(SDFH|DFFHQN)} [[$cell getMaster] getName]]} {
+        incr moved
+      }
     }
   }
   return $moved

@@ -82,3 +82,10 @@ output_ns = [0.0, 4.0]
 
 [power]
 workload = "test=workload"
+
+# scan chains stitched at placement; the RTL declares the ports and ties scan_out low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the twelve chains are stitched by location after global placement, so the RTL has no chain"
