@@ -11,7 +11,8 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/flow.m
             DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK_HOME) NUM_CORES=$(FLOW_THREADS) \
             DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
-.PHONY: synth floorplan place cts grt route finish place-report check-floorplan place-image
+.PHONY: synth floorplan place cts grt route finish place-report check-floorplan place-image \
+        report-physical
 
 # Run the flow up to a stage
 synth floorplan place cts grt route finish:
@@ -25,6 +26,12 @@ check-floorplan: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_place.odb
 	CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.odb CHECK_PLACED=$(FLOW_RESULTS)/3_place.odb \
 	  CHECK_CHAINS=$(FLOW_RESULTS)/scan_chains.txt CHECK_CONFIG=flow/config.mk \
 	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/check_floorplan.tcl
+
+# Clock tree, SLVT share, hold buffers and utilization on a saved database, 6_final unless
+# PHYSICAL_STAGE names another
+PHYSICAL_STAGE ?= 6_final
+report-physical: $(FLOW_RESULTS)/$(PHYSICAL_STAGE).odb
+	PHYSICAL_DATABASE=$< openroad -no_init -exit -threads $(FLOW_THREADS) flow/report_physical.tcl
 
 place-image: $(FLOW_RESULTS)/3_place.odb
 	IMAGE_DATABASE=$(FLOW_RESULTS)/3_place.odb IMAGE_FILE=$(FLOW_WORK_HOME)/placement.png QT_QPA_PLATFORM=offscreen \

@@ -1,0 +1,408 @@
+# Physical targets
+
+set started [clock seconds]
+set passed 0
+set failed 0
+
+# Print progress with the time since the start
+proc step {text} {
+  puts [format "\[%4d s\] %s" [expr {[clock seconds] - $::started}] $text]
+}
+
+# Report one target. A figure that is not a number fails, with the reason in place of the figure.
+proc check {name figure relation target unit {note ""}} {
+  if {![string is double -strict $target]} {
+    set met 0
+    set text "the target '$target' is not a number"
+  } elseif {[string is double -strict $figure]} {
+    set met [expr "$figure $relation $target"]
+    set text [format "%.1f %s (target %s %s %s)" $figure $unit $relation $target $unit]
+  } else {
+    set met 0
+    set text "[expr {$note eq "" ? "no figure" : $note}] (target $relation $target $unit)"
+    set note ""
+  }
+  if {$note ne ""} {
+    append text ", $note"
+  }
+  if {$met} {
+    puts "PASS $name: $text"
+    incr ::passed
+  } else {
+    puts "FAIL $name: $text"
+    incr ::failed
+  }
+}
+
+# Print the summary and exit, with 1 on any failure
+proc finish {} {
+  puts "Physical: $::passed passed, $::failed failed"
+  exit [expr {$::failed > 0}]
+}
+
+# Read one input. An input that can't be read fails every target, so stop there.
+proc read_input {args} {
+  if {[catch {uplevel #0 $args} message]} {
+    puts "FAIL inputs: $args: $message"
+    incr ::failed
+    finish
+  }
+}
+
+# Take a setting from the environment. Each target can be tightened there.
+proc setting {name default} {
+  expr {[info exists ::env(PHYSICAL_$name)] ? $::env(PHYSICAL_$name) : $default}
+}
+set skew_limit [setting SKEW_LIMIT 80]
+set insertion_limit [setting INSERTION_LIMIT 350]
+set trunk_minimum [setting TRUNK_MINIMUM 90]
+set slvt_limit [setting SLVT_LIMIT 25]
+set hold_limit [setting HOLD_LIMIT 8]
+set utilization_limit [setting UTILIZATION_LIMIT 70]
+
+# Find the inputs
+set database [setting DATABASE ""]
+set sdc_file [setting SDC constraints/chukar_func.sdc]
+if {![info exists ::env(PLATFORM_DIR)] && [info exists ::env(FLOW_HOME)]} {
+  set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
+}
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "(FLOW_HOME unset)"}]
+set library_dir $platform_dir/lib/NLDM
+set libraries {}
+foreach {corner grade} {slow SS fast FF} {
+  set files {}
+  foreach vt {L R SL} {
+    foreach name [list AO_${vt}VT_${grade}_nldm_211120.lib.gz INVBUF_${vt}VT_${grade}_nldm_220122.lib.gz \
+                    OA_${vt}VT_${grade}_nldm_211120.lib.gz SIMPLE_${vt}VT_${grade}_nldm_211120.lib.gz \
+                    SEQ_${vt}VT_${grade}_nldm_220123.lib] {
+      lappend files $library_dir/asap7sc7p5t_$name
+    }
+  }
+  lappend files $library_dir/fakeram7_64x256.lib $library_dir/fakeram7_256x32.lib
+  dict set libraries $corner [setting [string toupper $corner]_LIBS $files]
+}
+
+# Stop on a missing input, since no target can be measured without it
+set missing 0
+foreach file [list $database $sdc_file flow/parasitics.tcl {*}[dict get $libraries slow] {*}[dict get $libraries fast]] {
+  if {![file isfile $file]} {
+    puts "FAIL inputs: '$file' is missing"
+    incr missing
+  }
+}
+if {$missing} {
+  incr failed
+  finish
+}
+
+# Read the libraries of both corners and the database
+step "Reading [llength [dict get $libraries slow]] Liberty files at SS and [llength [dict get $libraries fast]] at FF"
+suppress_message STA 1212
+define_corners slow fast
+dict for {corner files} $libraries {
+  foreach file $files {
+    read_input read_liberty -corner $corner $file
+  }
+}
+step "Reading $database"
+read_input read_db $database
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# Check that every cell has a model at both corners
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getMaster] 1
+}
+set unmodelled {}
+foreach master [dict keys $masters] {
+  set cell [$master getName]
+  if {[$master isBlock]} {
+    set models [llength [get_lib_cells -quiet */$cell]]
+  } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
+    continue
+  } else {
+    set models [expr {[llength [get_lib_cells -quiet *_SS_*/$cell]] && [llength [get_lib_cells -quiet *_FF_*/$cell]]}]
+  }
+  if {!$models} {
+    lappend unmodelled $cell
+  }
+}
+if {[llength $unmodelled]} {
+  puts "FAIL inputs: no Liberty model at both corners for [llength $unmodelled] cells ([lrange $unmodelled 0 5])"
+  incr failed
+  finish
+}
+
+# Walk a clock from its port. A net that reaches a register or memory clock pin is a leaf, as the router
+# and the parasitics estimate take it, and the nets above the leaves drive only buffers, inverters and
+# clock gates.
+proc clock_network {net} {
+  set network [dict create upper {} leaves {} buffers 0 gates 0]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {![regexp {^(BUF|INV|CKINV|HB|ICG)} $cell]} {
+        set leaf 1
+        continue
+      }
+      dict incr network [expr {[string match ICG* $cell] ? "gates" : "buffers"}]
+      foreach output [[$iterm getInst] getITerms] {
+        set next [$output getNet]
+        if {[$output isOutputSignal] && $next ne "NULL" && [llength [$next getITerms]] > 1} {
+          lappend queue $next
+        }
+      }
+    }
+    dict lappend network [expr {$leaf ? "leaves" : "upper"}] $net
+  }
+  return $network
+}
+
+# Add up a net's routed wire length by layer, in database units. Vias and patches add none.
+proc wire_by_layer {net totals_name} {
+  upvar $totals_name totals
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set last {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                      $odb::dbWireDecoder_VWIRE]} {
+      set last {}
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $last]} {
+        set layer [[$decoder getLayer] getName]
+        set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+        dict set totals $layer [expr {[dict exists $totals $layer] ? [dict get $totals $layer] + $length : $length}]
+      }
+      set last $point
+    }
+  }
+}
+
+# Trace the clock networks
+set clocks {clk pclk}
+set upper_nets {}
+set leaf_nets {}
+set tree_buffers 0
+foreach clock $clocks {
+  set port [$block findBTerm $clock]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    puts "FAIL clock $clock: no port $clock with a net"
+    incr failed
+    continue
+  }
+  set network [clock_network [$port getNet]]
+  step [format "Clock %s: %d nets above the leaves, %d leaf nets, %d buffers and inverters, %d clock gates" \
+    $clock [llength [dict get $network upper]] [llength [dict get $network leaves]] \
+    [dict get $network buffers] [dict get $network gates]]
+  lappend upper_nets {*}[dict get $network upper]
+  lappend leaf_nets {*}[dict get $network leaves]
+  incr tree_buffers [dict get $network buffers]
+}
+
+# Measure the clock wires by layer
+set upper_wire {}
+set leaf_wire {}
+set unrouted 0
+foreach {nets totals} [list $upper_nets upper_wire $leaf_nets leaf_wire] {
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    } else {
+      wire_by_layer $net $totals
+    }
+  }
+}
+set upper_total [tcl::mathop::+ 0 {*}[dict values $upper_wire]]
+set leaf_total [tcl::mathop::+ 0 {*}[dict values $leaf_wire]]
+if {$upper_total + $leaf_total > 0} {
+  puts "Clock wire length by layer (um):"
+  puts [format "  %-6s %13s %10s %10s" layer "above leaves" leaves all]
+  foreach layer [lsort -dictionary [lsort -unique [concat [dict keys $upper_wire] [dict keys $leaf_wire]]]] {
+    set above [expr {[dict exists $upper_wire $layer] ? double([dict get $upper_wire $layer]) / $micron : 0.0}]
+    set below [expr {[dict exists $leaf_wire $layer] ? double([dict get $leaf_wire $layer]) / $micron : 0.0}]
+    puts [format "  %-6s %13.1f %10.1f %10.1f" $layer $above $below [expr {$above + $below}]]
+  }
+  puts [format "  %-6s %13.1f %10.1f %10.1f" total [expr {double($upper_total) / $micron}] \
+    [expr {double($leaf_total) / $micron}] [expr {double($upper_total + $leaf_total) / $micron}]]
+}
+
+# Check the trunk layers: the share of the wire above the leaves on M6 and M7
+set trunk 0
+foreach layer {M6 M7} {
+  if {[dict exists $upper_wire $layer]} {
+    incr trunk [dict get $upper_wire $layer]
+  }
+}
+if {!$upper_total} {
+  check "trunk layers" "" >= $trunk_minimum % "no routed clock wires above the leaves"
+} elseif {$unrouted} {
+  check "trunk layers" "" >= $trunk_minimum % "$unrouted clock nets have no routed wires"
+} else {
+  check "trunk layers" [expr {100.0 * $trunk / $upper_total}] >= $trunk_minimum % \
+    [format "%.1f of %.1f um above the leaves on M6 and M7" [expr {double($trunk) / $micron}] \
+      [expr {double($upper_total) / $micron}]]
+}
+
+# Count cells and area. Taps, fillers and decaps are physical only and left out of the logic.
+set logic 0
+set logic_area 0.0
+set slvt 0
+set hold_buffers 0
+set hold_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell [$master getName]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match TAPCELL* $cell]} {
+    set tap_area [expr {$tap_area + $area}]
+  } elseif {![regexp {^(FILLER|DECAP)} $cell]} {
+    incr logic
+    set logic_area [expr {$logic_area + $area}]
+    if {[string match *_SL $cell]} {
+      incr slvt
+    }
+    if {[regexp {^hold[0-9]+$} [$inst getName]] && [regexp {^(BUF|HB)} $cell]} {
+      incr hold_buffers
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+}
+
+# Check the SLVT share of the logic cells
+check "SLVT share" [expr {$logic ? 100.0 * $slvt / $logic : ""}] <= $slvt_limit % \
+  "$slvt of $logic cells without taps and fill"
+
+# Check the area of the hold buffers, which repair_timing names hold<n>
+check "hold buffer area" [expr {$logic_area > 0 ? 100.0 * $hold_area / $logic_area : ""}] < $hold_limit % \
+  [format "%d buffers, %.1f of %.1f um2 of logic cells" $hold_buffers $hold_area $logic_area]
+
+# Check utilization: logic cells, taps and memories over the core
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $micron / $micron}]
+check "utilization" [expr {100.0 * ($logic_area + $tap_area + $macro_area) / $core_area}] <= $utilization_limit % \
+  [format "%.1f um2 of cells, %.1f um2 of taps and %.1f um2 of memories in %.1f um2 of core" $logic_area \
+    $tap_area $macro_area $core_area]
+
+# Read the constraints, with the clock arrivals measured on the tree when there is one
+set ::clock_tree_built [expr {$tree_buffers > 0}]
+step "Reading $sdc_file ([expr {$::clock_tree_built ? "clock tree built" : "no clock tree"}])"
+read_input read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source flow/parasitics.tcl
+
+# Take parasitics from the routed wires where there are any, else from the global route or the placement
+set routed 0
+set guided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL"} {
+    incr routed [expr {[$net getWire] ne "NULL"}]
+    incr guided [expr {[llength [$net getGuides]] > 0}]
+  }
+}
+if {$routed} {
+  set rules $platform_dir/rcx_patterns.rules
+  step "Extracting $routed routed nets with [file tail $rules]"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  close [file tempfile spef /tmp/report_physical.spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+  set parasitics "extracted from the routed wires, the same at both corners"
+} elseif {$guided} {
+  step "Estimating parasitics from the global route of $guided nets"
+  estimate_parasitics -global_routing
+  set parasitics "estimated from the global route"
+} else {
+  step "Estimating parasitics from the placement"
+  estimate_parasitics -placement
+  set parasitics "estimated from the placement, clock nets on M6 and M7"
+}
+puts "Parasitics: $parasitics"
+
+# Collect the latest arrival of the rising clock at every register and memory clock pin, at each corner.
+# Clock gates are not sinks. Arrivals come from the late analysis and include the derates of the
+# constraints.
+step "Timing the clock arrivals"
+sta::find_timing
+set memory_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isBlock]} {
+      lappend memory_cells [$master getName]
+    }
+  }
+}
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set kind [expr {[[[$pin instance] cell] name] in $memory_cells ? "memory" : "register"}]
+  set latest {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> corner clock mark]} {
+      set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+      set time [expr {1e12 * ([$path arrival] - [[sta::find_clock $clock] time $edge])}]
+      if {![dict exists $latest "$clock $corner"] || $time > [dict get $latest "$clock $corner"]} {
+        dict set latest "$clock $corner" $time
+      }
+    }
+  }
+  $paths finish
+  dict for {key time} $latest {
+    dict lappend arrivals "$key $kind" $time
+  }
+}
+
+# Check the skew of each clock at each corner and its insertion delay at SS: the spread and the largest
+# of the sink arrivals, memories included
+puts "Sink arrivals: latest rising clock at register and memory clock pins, late analysis with derates"
+foreach clock $clocks {
+  foreach corner {slow fast} {
+    set key "$clock $corner"
+    set registers [expr {[dict exists $arrivals "$key register"] ? [dict get $arrivals "$key register"] : {}}]
+    set memories [expr {[dict exists $arrivals "$key memory"] ? [dict get $arrivals "$key memory"] : {}}]
+    set all [concat $registers $memories]
+    if {![llength $all]} {
+      check "skew $clock $corner" "" <= $skew_limit ps "no propagated clock arrives at a sink"
+      if {$corner eq "slow"} {
+        check "insertion delay $clock $corner" "" <= $insertion_limit ps "no propagated clock arrives at a sink"
+      }
+      continue
+    }
+    set earliest [tcl::mathfunc::min {*}$all]
+    set latest [tcl::mathfunc::max {*}$all]
+    set line [format "Clock %s at %s: %d registers" $clock $corner [llength $registers]]
+    if {[llength $registers]} {
+      append line [format " %.1f to %.1f ps (mean %.1f)" [tcl::mathfunc::min {*}$registers] \
+        [tcl::mathfunc::max {*}$registers] [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]]
+    }
+    if {[llength $memories]} {
+      append line [format ", %d memories %.1f to %.1f ps" [llength $memories] [tcl::mathfunc::min {*}$memories] \
+        [tcl::mathfunc::max {*}$memories]]
+    }
+    puts $line
+    check "skew $clock $corner" [expr {$latest - $earliest}] <= $skew_limit ps \
+      [format "%d sinks, %.1f to %.1f ps" [llength $all] $earliest $latest]
+    if {$corner eq "slow"} {
+      check "insertion delay $clock $corner" $latest <= $insertion_limit ps
+    } else {
+      puts [format "Insertion delay %s at %s: %.1f ps" $clock $corner $latest]
+    }
+  }
+}
+
+finish
