@@ -68,8 +68,12 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {80 60}
 # it (flow/cts_pre.tcl, flow/cts.tcl), and the clock gates are balanced (flow/cts_balance.tcl). Timing
 # repair moves into the hook, after the constraints are read again.
 export PRE_CTS_TCL            = flow/cts_pre.tcl
+
+# Build the tree of strong buffers 100 um apart. On the place-02 database this gave 424 to 488 ps at the
+# registers after balancing, against 396 to 560 ps with the stock spacing and BUFx12.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -buf_list {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
+                                -buf_list {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
+                                -distance_between_buffers 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/cts.tcl
 export FLOW_SDC_FILE          = $(SDC_FILE)
