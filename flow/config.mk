@@ -78,5 +78,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/cts.tcl
 export FLOW_SDC_FILE          = $(SDC_FILE)
 
+# Global route. The repair after global routing is left out until the clock tree stage closes setup.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # The stock metric reports time every path again at each stage: the flow's own reports stand instead
 export SKIP_REPORT_METRICS    = 1
