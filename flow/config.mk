@@ -75,6 +75,8 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
                                 -distance_between_buffers 100
 export SKIP_CTS_REPAIR_TIMING = 1
+CTS_SETUP_REPAIR             ?= 1
+export CTS_SETUP_REPAIR
 export POST_CTS_TCL           = flow/cts.tcl
 export FLOW_SDC_FILE          = $(SDC_FILE)
 

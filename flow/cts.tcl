@@ -95,9 +95,12 @@ set_propagated_clock [all_clocks]
 source flow/cts_balance.tcl
 report_clock_skew -setup
 
-# Repair setup on the worst 5% of the failing endpoints and every hold miss, then legalize the new
+# Repair setup on the worst 5% of the failing endpoints, then every hold miss, and legalize the new
 # cells. Repairing every setup endpoint took over an hour on 2,000 endpoints without closing them.
-repair_timing_helper -repair_tns 5 -skip_last_gasp
+if {$::env(CTS_SETUP_REPAIR)} {
+  repair_timing_helper -setup -repair_tns 5 -skip_last_gasp
+}
+repair_timing_helper -hold
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

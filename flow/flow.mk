@@ -63,7 +63,7 @@ $(eval $(call stage_settings,place,PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILI
   CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT DETAIL_PLACEMENT_ARGS))
 $(eval $(call stage_settings,global_place,,flow/stream_registers.tcl))
 $(eval $(call stage_settings,resize,POST_RESIZE_TCL,flow/scan_stitch.tcl flow/place_repair.tcl))
-$(eval $(call stage_settings,cts,CTS_ARGS SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN \
+$(eval $(call stage_settings,cts,CTS_ARGS SKIP_CTS_REPAIR_TIMING CTS_SETUP_REPAIR HOLD_SLACK_MARGIN \
   SETUP_SLACK_MARGIN,flow/cts_pre.tcl flow/cts.tcl flow/cts_balance.tcl $(FLOW_SDC_FILE) \
   constraints/grade.tcl))
 $(eval $(call stage_settings,grt,GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT, \
