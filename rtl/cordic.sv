@@ -65,36 +65,11 @@ module cordic (
     return divide ? 18'(18'd65536 >> step) : angle_step(step);
   endfunction
 
-  // Run one iteration in the direction that comes with the state, then find the
-  // next direction. The division quotient shares the angle accumulator, and
-  // rotation steers on bit 15, the sign of the angle modulo one turn.
+  // Run one iteration and find the next direction. Both outcomes are formed
+  // and the direction only picks one, so no direction waits in front of an
+  // adder. The division quotient shares the angle accumulator, and rotation
+  // steers on bit 15, the sign of the angle modulo one turn.
   function automatic vector_t iterate(vector_t current, int step, logic rotate, logic divide);
-    vector_t next;
-    logic signed [23:0] x_shifted;
-    logic signed [23:0] y_shifted;
-    logic [17:0] step_angle;
-
-    x_shifted = current.x >>> step;
-    y_shifted = current.y >>> step;
-    step_angle = increment(step, divide);
-
-    // Add or subtract through an inverted operand and a carry in
-    if (divide) begin
-      next.x = current.x;
-    end else begin
-      next.x = current.x + (y_shifted ^ {24{!current.clockwise}}) + 24'(!current.clockwise);
-    end
-    next.y = current.y + (x_shifted ^ {24{current.clockwise}}) + 24'(current.clockwise);
-    next.z = current.z + (step_angle ^ {18{!current.clockwise}}) + 18'(!current.clockwise);
-
-    next.clockwise = rotate ? next.z[15] : !next.y[23];
-    return next;
-  endfunction
-
-  // Run the same iteration for a direction that arrives late. Both outcomes
-  // are formed and the direction only picks one, so the sign of the first
-  // iteration of a stage does not wait in front of the second adder.
-  function automatic vector_t iterate_both(vector_t current, int step, logic rotate, logic divide);
     vector_t clockwise;
     vector_t counter;
     logic signed [23:0] x_shifted;
@@ -247,7 +222,7 @@ module cordic (
     end
 
     assign first = iterate(source, 2 * stage - 2, source_rotate, source_divide);
-    assign second = iterate_both(first, 2 * stage - 1, source_rotate, source_divide);
+    assign second = iterate(first, 2 * stage - 1, source_rotate, source_divide);
 
     always_ff @(posedge clk) begin
       if (rst) begin

@@ -384,16 +384,25 @@ module tracker (
   //------------------------------------------------------------------------
   // Stage C: e conj(s) per layer
   //------------------------------------------------------------------------
+  logic signed [20:0] error_sum;
+  logic signed [20:0] error_difference;
+  logic signed [20:0] error_reverse;
+  logic signed [20:0] error_negative;
   logic signed [20:0] c_term_i [4];
   logic signed [20:0] c_term_q [4];
   logic [127:0]       c_head;
 
+  // Form the four signed sums of the error once. The layer signs then only
+  // select among them, so they stay out of the adders.
+  assign error_sum = 21'(b_error_i) + 21'(b_error_q);
+  assign error_difference = 21'(b_error_i) - 21'(b_error_q);
+  assign error_reverse = 21'(b_error_q) - 21'(b_error_i);
+  assign error_negative = -21'(b_error_i) - 21'(b_error_q);
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
-      c_term_i[l] <= 21'(signed'(b_error_i ^ {20{neg_i[l]}})) + 21'(signed'(b_error_q ^ {20{neg_q[l]}}))
-                     + 21'(neg_i[l]) + 21'(neg_q[l]);
-      c_term_q[l] <= 21'(signed'(b_error_q ^ {20{neg_i[l]}})) + 21'(signed'(b_error_i ^ {20{!neg_q[l]}}))
-                     + 21'(neg_i[l]) + 21'(!neg_q[l]);
+      c_term_i[l] <= neg_i[l] ? (neg_q[l] ? error_negative : error_reverse) : (neg_q[l] ? error_difference : error_sum);
+      c_term_q[l] <= neg_i[l] ? (neg_q[l] ? error_difference : error_negative) : (neg_q[l] ? error_sum : error_reverse);
     end
     c_head <= b_head;
   end

@@ -94,16 +94,31 @@ module update_lane (
     end
   end
 
+  // Split each b operand into a signed upper and an unsigned lower half
+  logic signed [8:0]  b_re_high;
+  logic signed [8:0]  b_im_high;
+  logic signed [9:0]  b_re_low;
+  logic signed [9:0]  b_im_low;
+
+  assign b_re_high = b_re_0[17:9];
+  assign b_im_high = b_im_0[17:9];
+  assign b_re_low = {1'b0, b_re_0[8:0]};
+  assign b_im_low = {1'b0, b_im_0[8:0]};
+
   // Partial products
   logic               valid_1;
   logic               first_1;
   logic               last_1;
   logic               conj_a_1;
   logic               conj_b_1;
-  logic signed [37:0] prod_rr;
-  logic signed [37:0] prod_ii;
-  logic signed [37:0] prod_ri;
-  logic signed [37:0] prod_ir;
+  logic signed [28:0] prod_rr_high;
+  logic signed [28:0] prod_ii_high;
+  logic signed [28:0] prod_ri_high;
+  logic signed [28:0] prod_ir_high;
+  logic signed [28:0] prod_rr_low;
+  logic signed [28:0] prod_ii_low;
+  logic signed [28:0] prod_ri_low;
+  logic signed [28:0] prod_ir_low;
   finish_t            finish_1;
 
   always_ff @(posedge clk) begin
@@ -120,10 +135,14 @@ module update_lane (
       last_1 <= last_0;
       conj_a_1 <= conj_a_0;
       conj_b_1 <= conj_b_0;
-      prod_rr <= a_re_0 * b_re_0;
-      prod_ii <= a_im_0 * b_im_0;
-      prod_ri <= a_re_0 * b_im_0;
-      prod_ir <= a_im_0 * b_re_0;
+      prod_rr_high <= b_re_high * a_re_0;
+      prod_ii_high <= b_im_high * a_im_0;
+      prod_ri_high <= b_im_high * a_re_0;
+      prod_ir_high <= b_re_high * a_im_0;
+      prod_rr_low <= b_re_low * a_re_0;
+      prod_ii_low <= b_im_low * a_im_0;
+      prod_ri_low <= b_im_low * a_re_0;
+      prod_ir_low <= b_re_low * a_im_0;
     end
     if (valid_0 && last_0) begin
       finish_1 <= finish_0;
@@ -134,9 +153,16 @@ module update_lane (
   logic               valid_c;
   logic               first_c;
   logic               last_c;
+  logic               negate_ii;
+  logic               negate_ri;
+  logic               negate_ir;
   logic signed [41:0] term_re;
   logic signed [41:0] term_im;
   finish_t            finish_c;
+
+  assign negate_ii = !(conj_a_1 ^ conj_b_1);
+  assign negate_ri = conj_b_1;
+  assign negate_ir = conj_a_1;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -150,17 +176,14 @@ module update_lane (
     if (valid_1) begin
       first_c <= first_1;
       last_c <= last_1;
-      if (conj_a_1 ^ conj_b_1) begin
-        term_re <= 42'(prod_rr) + 42'(prod_ii);
-      end else begin
-        term_re <= 42'(prod_rr) - 42'(prod_ii);
-      end
-      case ({conj_a_1, conj_b_1})
-        2'b00: term_im <= 42'(prod_ri) + 42'(prod_ir);
-        2'b01: term_im <= 42'(prod_ir) - 42'(prod_ri);
-        2'b10: term_im <= 42'(prod_ri) - 42'(prod_ir);
-        default: term_im <= -42'(prod_ri) - 42'(prod_ir);
-      endcase
+      // Negate a product by inverting both halves and adding one to each. All
+      // halves go into one sum, so they share one carry-save tree.
+      term_re <= (42'(prod_rr_high) <<< 9) + 42'(prod_rr_low)
+                 + (42'(signed'(prod_ii_high ^ {29{negate_ii}})) <<< 9) + 42'(signed'(prod_ii_low ^ {29{negate_ii}}))
+                 + (42'(negate_ii) <<< 9) + 42'(negate_ii);
+      term_im <= (42'(signed'(prod_ri_high ^ {29{negate_ri}})) <<< 9) + 42'(signed'(prod_ri_low ^ {29{negate_ri}}))
+                 + (42'(signed'(prod_ir_high ^ {29{negate_ir}})) <<< 9) + 42'(signed'(prod_ir_low ^ {29{negate_ir}}))
+                 + (42'(negate_ri) <<< 9) + 42'(negate_ri) + (42'(negate_ir) <<< 9) + 42'(negate_ir);
     end
     if (valid_1 && last_1) begin
       finish_c <= finish_1;
