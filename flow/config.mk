@@ -23,11 +23,11 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = flow/parasitics.tcl
 
-# Synthesis. Booth multipliers, since array multipliers leave ripple carry chains of a dozen cells in
-# one stage.
+# Synthesis. Array multipliers: Booth encoding made the detection lanes' small products slower by about
+# 80 ps and the setup repair too slow to finish (place-03).
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_ARGS         = -noabc -booth
+export SYNTH_ARGS         = -noabc
 export ADDER_MAP_FILE     =
 
 # Allow the update engine's 64-entry step table, a case statement that Yosys reads as a ROM and maps to
