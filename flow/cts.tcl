@@ -96,11 +96,12 @@ source flow/cts_balance.tcl
 report_clock_skew -setup
 
 # Repair setup on the worst 5% of the failing endpoints, then every hold miss, and legalize the new
-# cells. Repairing every setup endpoint took over an hour on 2,000 endpoints without closing them.
+# cells. Repairing every setup endpoint took over an hour on 2,000 endpoints without closing them. Hold
+# repair stopped at its default 10,000 passes with 24 ns of TNS left on 13,000 failing scan links.
 if {$::env(CTS_SETUP_REPAIR)} {
   repair_timing_helper -setup -repair_tns 5 -skip_last_gasp
 }
-repair_timing_helper -hold
+repair_timing_helper -hold -max_passes 40000
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
