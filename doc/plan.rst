@@ -418,6 +418,19 @@ The power grid uses M1 and M2 rails, M8 horizontal and M9 vertical straps and vi
 and to the macros' M4 pins. Signals stay on M1 to M7. The clock tree above the leaves is routed on M6 and
 M7, for lower resistance over life.
 
+Clock tree
+----------
+
+The tree is built of BUFx16f and BUFx24 buffers about 100 um apart, with BUFx24 at the root. The eight
+SRAM clock pins are taken off the clock net while the tree is built, because the tree builder would give
+them a tree of their own that arrives well before the registers they talk to. Each is then connected to
+the nearest leaf net of the ungated register tree. The tree builder balances the gated branches only
+coarsely, so every clock gate whose registers arrive more than 20 ps before the median of the ungated
+registers gets a chain of BUFx2 buffers in front of its clock pin. The targets are 80 ps of skew and
+350 ps of insertion delay over every sink, SRAM clock pins included, and at least 90% of the wire above
+the leaves on M6 and M7. The port budgets are applied after the tree, counted from the mean clock arrival
+at the registers.
+
 Timing budget
 -------------
 

@@ -51,3 +51,69 @@ gates, OCV and uncertainty. WNS and TNS are setup figures of the ``func`` mode o
      -
      - 23,850
      - ``place-01.rst``
+   * - place-02
+     - 2c073fe
+     - detailed placement, setup repair
+     - 184,112
+     - -112.0
+     - -28.8
+     - -7.5
+     - 0
+     -
+     - 24,181
+     - ``place-02.rst``
+   * - place-03
+     - 720e8c8, Booth
+     - detailed placement, no repair
+     - 189,177
+     - -286.6
+     - -69.1
+     - -9.0
+     - 0
+     -
+     - 24,672
+     - ``place-03.rst``
+   * - full-01 (clock tree)
+     - 97b006d on place-03
+     - clock tree, hold repair
+     - 209,040
+     - -323.8
+     -
+     - -63.3
+     -
+     -
+     - 26,905
+     - ``full-01.rst``
+   * - full-01 (global route)
+     - 97b006d on place-03
+     - global route, no repair
+     - 209,040
+     -
+     -
+     -
+     - 0
+     -
+     - 26,905
+     - ``full-01.rst``
+   * - function-02
+     - 82d7971
+     - RTL (function checks)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``function-02.rst``
+   * - scan-01
+     - 006826e on place-02
+     - scan shift, 12 chains
+     - 184,120
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``scan-01.rst``

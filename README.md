@@ -8,25 +8,33 @@ flat on ASAP7 at 800 MHz at the end-of-life grade, with eight SRAM macros.
 
 ![Placement](doc/placement.png)
 
-**Status: not signed off.** The RTL, the bench and the flow through placement are in place, and sign-off's
-function checks (lock, design, bench, mutants) pass. Placed timing at SS misses the clock by about 395 ps,
-and the clock tree, routing and the full sign-off run are not done yet. The design synthesizes to three
-times the estimated instance count. The runs record (`runs/`) has the figures and causes.
+**Status: not signed off.** The RTL, the bench, the constraints and the flow through the clock tree
+and global routing are in place, and sign-off's function checks (lock, design, bench, coverage, mutants)
+pass. The first full pass (`full-01`) reached global routing with no overflow on an earlier netlist; its
+detailed routing, the GDS and the whole `signoff run` in both modes are not done yet. Placed timing at SS
+missed the clock by 112 ps on the last finished placement (`place-02`), and the three path families it
+named have been restructured since (`function-02`). The design synthesizes to three times the estimated
+instance count. The runs record (`runs/`) has the figures and causes.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Detection latency, every subcarrier of every run | 24 cycles, constant | 24, spread 0 | sign-off bench, RTL, 2192ec6 |
-| Subcarrier interval, sustained | 8 cycles | 8 | sign-off bench run `workload`, RTL, 2192ec6 |
-| Group update after its last tracked decision | at most 384 cycles | 318 | sign-off bench, RTL, 2192ec6 |
-| Mutants caught, all and control | 85% and 70% | 86.7% and 80% | `mutants-01`, 2192ec6 |
-| Instances | about 49,000 (estimate) | 152,674 after synthesis | `synth-01`, a39db5e |
-| Utilization at the floorplan | 52% | 52% (58% after placement) | `place-01`, a0f97b5 |
-| Core clock at SS, 0.63 V, 100 C, EOL derates | 1.25 ns | WNS -394.8 ps after placement (estimate at the SRAMs) | `place-01`, a0f97b5 |
-| Global route overflow | none | none, 21% of resources | `place-01`, a0f97b5 |
-| SLVT share | at most 25% | 7.5% after placement | `place-01`, a0f97b5 |
-| Clock tree, routing, IR drop, DRC, LVS | see the specification | not run yet | |
+| Detection latency, every subcarrier of every run | 24 cycles, constant | 24, spread 0 | `function-02`, RTL, 82d7971 |
+| Subcarrier interval, sustained | 8 cycles | 8 | `function-02`, run `workload`, 82d7971 |
+| Group update after its last tracked decision | at most 384 cycles | 318 | `function-02`, RTL, 82d7971 |
+| Mutants caught, all and control | 85% and 70% | 90% and 85% | `function-02`, 82d7971 |
+| Bench coverage, lines and branches | 90% | 98.7% and 97.2% | sign-off coverage, 720e8c8 |
+| Instances | about 49,000 (estimate) | 157,191 after synthesis, 184,112 after placement | `place-02`, 2c073fe |
+| Utilization at the floorplan | 52% | 52.0% (57.6% after placement, 61.8% after the clock tree) | `place-02`, `full-01` |
+| Core clock at SS, 0.63 V, 100 C, EOL derates | 1.25 ns | WNS -112.0 ps after placement (estimate at the SRAMs) | `place-02`, 2c073fe |
+| Global route overflow | none | none, 24.8% of resources after the clock tree | `full-01`, 97b006d |
+| Clock skew over every sink, SRAMs included | at most 80 ps | 54.9 ps at SS, 52.5 ps at FF (placement parasitics) | `full-01`, 97b006d |
+| Clock insertion delay | at most 350 ps | 479.3 ps at SS | `full-01`, 97b006d |
+| Hold buffers | below 8% of cell area | 4.6% | `full-01`, 97b006d |
+| SLVT share | at most 25% | 5.9% after the clock tree | `full-01`, 97b006d |
+| Scan shift through all 12 chains | every chain | 12 of 12 on the `place-02` netlist | `scripts/scan_shift.sh` |
+| Trunk-layer share, routing, IR drop, DRC, LVS | see the specification | not run yet | |
 
 Every figure names its run in `runs/README.rst`, where the commit of each run is recorded.
 
@@ -47,8 +55,11 @@ of the top-level bench on the RTL. Other targets:
 |---|---|
 | `make cases` | Regenerates the bench stimulus and expected outputs from the reference model |
 | `make unit` | Runs the unit benches against their references |
-| `make synth`, `make floorplan`, `make place` | Runs the flow up to that stage, restarting from the last saved database whose inputs are unchanged |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | Runs the flow up to that stage, restarting from the last saved database whose inputs are unchanged |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
+| `make report-physical` | Reports clock skew and insertion delay over every sink, trunk-layer share, clock wire by layer, SLVT share, hold-buffer area and utilization (`PHYSICAL_STAGE=4_cts` for the clock tree database) |
+| `make scan-shift` | Shifts a pattern through every scan chain of the final netlist in Verilator |
+| `make scan-shift-bad` | Runs the scan shift check on damaged copies, each of which must fail |
 | `make signoff-ci` | Runs sign-off's function checks (lock, design, bench) |
 | `make signoff` | Runs `signoff run signoff/chukar.toml` |
 
