@@ -24,7 +24,17 @@ The six survivors are in code that the fixes did not touch: ``apb_regs.sv:124`` 
 idle state code), ``update_engine.sv:1616``, ``1640`` and ``1672``, ``update_lane.sv:74`` (lane 0's
 flush into lane 1's valid) and ``ingress.sv:450`` (``write_bank`` stuck at 1 in the bank compare that
 sets ``forward_last``). The first five are among the survivors of ``mutants-01`` and are explained there.
-The last is new to the draw and has no better test yet.
+
+The last changes nothing at the ports. Whenever ``forward_last`` is evaluated, ``write_bank`` already
+equals ``send_bank``, because the bank is copied at the seventh cycle of the subcarrier and beat 7 cannot
+arrive sooner. The mutant therefore differs only while beat 7 of a subcarrier in bank 0 is in the input
+register, and then only beams 14 and 15 differ. In a normal subcarrier that cycle broadcasts tap 0, which
+is the smallest of eight sorted beams and so at most beam 8. In an unseeded group the output is forced to
+zero and nothing is copied to the tracker or the monitor. After a gap the subcarrier is broken, and its
+output is zero and its sum restarts. A copy of the RTL with the invariant and the difference checked in
+every cycle showed neither over all nine runs, and port dumps of the RTL and the mutant were identical in
+every run and in a scratch case built to reach the differing cycles. The formal step most likely misses
+this because it cuts the SRAMs out, so the index sets look unsorted.
 
 Before each fix was committed, the old and new module ran side by side on random and corner-value
 inputs for 3 million cycles (update lane, tracker) and 5 million (CORDIC) with no mismatch at any port,
