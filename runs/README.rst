@@ -117,3 +117,14 @@ gates, OCV and uncertainty. WNS and TNS are setup figures of the ``func`` mode o
      -
      -
      - ``scan-01.rst``
+   * - place-04
+     - 82d7971, flow f16708d
+     - detailed placement, setup repair
+     - 179,818
+     - -1.9
+     - -0.002
+     - -7.4
+     - 0
+     -
+     - 23,906
+     - ``place-04.rst``

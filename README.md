@@ -6,14 +6,13 @@ beams with a fixed 24-cycle latency, tracks the 16 x 4 channel of each of the 11
 decisions between DMRS estimates, and rebuilds every group's MMSE filter each symbol. The block is closed
 flat on ASAP7 at 800 MHz at the end-of-life grade, with eight SRAM macros.
 
-![Placement](doc/placement.png)
+![Placement of place-04](doc/placement.png)
 
 **Status: not signed off.** The RTL, the bench, the constraints and the flow through the clock tree
 and global routing are in place, and sign-off's function checks (lock, design, bench, coverage, mutants)
-pass. The first full pass (`full-01`) reached global routing with no overflow on an earlier netlist; its
-detailed routing, the GDS and the whole `signoff run` in both modes are not done yet. Placed timing at SS
-missed the clock by 112 ps on the last finished placement (`place-02`), and the three path families it
-named have been restructured since (`function-02`). The design synthesizes to three times the estimated
+pass. Placed timing at SS is within 2 ps of the clock (`place-04`). The first full pass (`full-01`)
+reached global routing with no overflow on an earlier netlist; its detailed routing, the GDS and the
+whole `signoff run` in both modes are not done yet. The design synthesizes to three times the estimated
 instance count. The runs record (`runs/`) has the figures and causes.
 
 ## Targets and results
@@ -25,9 +24,9 @@ instance count. The runs record (`runs/`) has the figures and causes.
 | Group update after its last tracked decision | at most 384 cycles | 318 | `function-02`, RTL, 82d7971 |
 | Mutants caught, all and control | 85% and 70% | 90% and 85% | `function-02`, 82d7971 |
 | Bench coverage, lines and branches | 90% | 98.7% and 97.2% | sign-off coverage, 720e8c8 |
-| Instances | about 49,000 (estimate) | 157,191 after synthesis, 184,112 after placement | `place-02`, 2c073fe |
-| Utilization at the floorplan | 52% | 52.0% (57.6% after placement, 61.8% after the clock tree) | `place-02`, `full-01` |
-| Core clock at SS, 0.63 V, 100 C, EOL derates | 1.25 ns | WNS -112.0 ps after placement (estimate at the SRAMs) | `place-02`, 2c073fe |
+| Instances | about 49,000 (estimate) | 160,783 after synthesis, 179,818 after placement | `place-04`, 82d7971 |
+| Utilization at the floorplan | 52% | 52% (56.4% after placement) | `place-04`, 82d7971 |
+| Core clock at SS, 0.63 V, 100 C, EOL derates | 1.25 ns | WNS -1.9 ps after placement (estimate at the SRAMs) | `place-04`, 82d7971 |
 | Global route overflow | none | none, 24.8% of resources after the clock tree | `full-01`, 97b006d |
 | Clock skew over every sink, SRAMs included | at most 80 ps | 54.9 ps at SS, 52.5 ps at FF (placement parasitics) | `full-01`, 97b006d |
 | Clock insertion delay | at most 350 ps | 479.3 ps at SS | `full-01`, 97b006d |
