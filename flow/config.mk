@@ -57,7 +57,8 @@ export POST_GLOBAL_PLACE_TCL = flow/stream_registers.tcl
 export PRE_RESIZE_TCL        = flow/scan_stitch.tcl
 
 # Repair setup after resizing. CI sets PLACE_SETUP_REPAIR = 0, since it checks the placed structure and
-# not its timing, and the repair takes most of an hour.
+# not its timing. The repair took 2 minutes on place-04 and did not finish its first round in 70 on the
+# Booth netlist of place-03.
 PLACE_SETUP_REPAIR          ?= 1
 export POST_RESIZE_TCL       = $(if $(filter 1,$(PLACE_SETUP_REPAIR)),flow/place_repair.tcl)
 
