@@ -45,3 +45,7 @@ The worst paths, from the flow's report:
 Placed timing is within the target of 5% of the period (WNS no worse than -62 ps). The update lane's
 split products and the engine's CORDIC operand selection are now the longest paths, both within 2 ps
 of the clock.
+
+``signoff run signoff/chukar.toml --early`` on this database passed placement (every one of the 179,818
+cells on a row with its taps), exceptions, constrained (timed endpoints 86,484, of which 212 are under
+the 14 exceptions) and sdc.
