@@ -81,5 +81,8 @@ Detailed route
 
 The first detailed route ran with 12 threads. After 24 minutes it was halfway through its first
 iteration (11,859 violations, as usual for a first pass) and held 46 GB of the machine's 47 GB, growing
-by about 2 GB for each tenth of the iteration, so it was stopped before the kernel would stop it. The
-second attempt runs with 6 threads.
+by about 2 GB for each tenth of the iteration, so it was stopped before the kernel would stop it. A
+second attempt with 6 threads held 18.7 GB at a tenth and 31.9 GB at a fifth of the first iteration,
+about as much as with 12 threads, so the memory follows the routed design rather than the thread count.
+It was stopped to leave room for ``place-04``. This pass ends at global routing, and detailed routing
+is to run alone on the machine, on the ``place-04`` netlist.
