@@ -166,11 +166,12 @@ These were found by unit benches and by reasoning, and are not fixed.
        standard, so a flattened netlist can fail a bench that the RTL passes.
      - Avoided in the RTL: such registers are written word by word in a generate loop.
    * - W4
-     - The clock tree's insertion delay is about 480 ps at SS against the specification's 350 ps. The
-       clock enters at the middle of the south edge, and the tree builder's H-tree over 20,700 sinks is
+     - The clock tree's insertion delay is 480 to 530 ps at SS against the specification's 350 ps. The
+       clock enters at the middle of the south edge, and the tree builder's H-tree over 20,800 sinks is
        ten levels deep.
-     - Open. Recorded in the runs record (``full-01``). Skew stays within 80 ps.
+     - Open. Recorded in the runs record (``full-01``, ``full-02``). Skew stays within 80 ps.
    * - W5
      - Most hold misses after the tree are scan links, where one flop's output feeds the next flop's
        scan input with no logic between, so a few picoseconds of skew break hold at FF.
-     - Open. The hold repair inserts about 16,600 buffers (4.6% of the cell area).
+     - Open. The hold repair inserts about 28,000 buffers (7.7% of the cell area, ``full-02``), close to
+       the 8% limit.

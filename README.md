@@ -10,9 +10,10 @@ flat on ASAP7 at 800 MHz at the end-of-life grade, with eight SRAM macros.
 
 **Status: not signed off.** The RTL, the bench, the constraints and the flow through the clock tree
 and global routing are in place, and sign-off's function checks (lock, design, bench, coverage, mutants)
-pass. Placed timing at SS is within 2 ps of the clock (`place-04`). The first full pass (`full-01`)
-reached global routing with no overflow on an earlier netlist; its detailed routing, the GDS and the
-whole `signoff run` in both modes are not done yet. The design synthesizes to three times the estimated
+pass. Placed timing at SS is within 2 ps of the clock (`place-04`), and 23.8 ps short of it after the
+clock tree, with hold met (`full-02`). Detailed routing, the GDS and the whole `signoff run` in both
+modes are not done yet: the first detailed route (`full-01`) needed more memory than the machine has
+while other runs shared it. The design synthesizes to three times the estimated
 instance count. The runs record (`runs/`) has the figures and causes.
 
 ## Targets and results
@@ -27,12 +28,14 @@ instance count. The runs record (`runs/`) has the figures and causes.
 | Instances | about 49,000 (estimate) | 160,783 after synthesis, 179,818 after placement | `place-04`, 82d7971 |
 | Utilization at the floorplan | 52% | 52% (56.4% after placement) | `place-04`, 82d7971 |
 | Core clock at SS, 0.63 V, 100 C, EOL derates | 1.25 ns | WNS -1.9 ps after placement (estimate at the SRAMs) | `place-04`, 82d7971 |
-| Global route overflow | none | none, 24.8% of resources after the clock tree | `full-01`, 97b006d |
-| Clock skew over every sink, SRAMs included | at most 80 ps | 54.9 ps at SS, 52.5 ps at FF (placement parasitics) | `full-01`, 97b006d |
-| Clock insertion delay | at most 350 ps | 479.3 ps at SS | `full-01`, 97b006d |
-| Hold buffers | below 8% of cell area | 4.6% | `full-01`, 97b006d |
-| SLVT share | at most 25% | 5.9% after the clock tree | `full-01`, 97b006d |
-| Scan shift through all 12 chains | every chain | 12 of 12 on the `place-02` netlist | `scripts/scan_shift.sh` |
+| Global route overflow | none | none, 21.4% of resources after placement | `place-04`, 82d7971 |
+| Core clock at SS after the clock tree | 1.25 ns | WNS -23.8 ps, hold met (placement parasitics) | `full-02`, 3c23156 |
+| Clock skew over every sink, SRAMs included | at most 80 ps | 72.4 ps at SS, 73.0 ps at FF (placement parasitics) | `full-02`, 3c23156 |
+| Clock insertion delay | at most 350 ps | 527.3 ps at SS | `full-02`, 3c23156 |
+| Hold buffers | below 8% of cell area | 7.7% | `full-02`, 3c23156 |
+| SLVT share | at most 25% | 7.8% after the clock tree | `full-02`, 3c23156 |
+| Utilization after the clock tree | at most 70% | 62.0% | `full-02`, 3c23156 |
+| Scan shift through all 12 chains | every chain | 12 of 12 on the netlist after the clock tree | `full-02`, 3c23156 |
 | Trunk-layer share, routing, IR drop, DRC, LVS | see the specification | not run yet | |
 
 Every figure names its run in `runs/README.rst`, where the commit of each run is recorded.
