@@ -128,3 +128,14 @@ gates, OCV and uncertainty. WNS and TNS are setup figures of the ``func`` mode o
      -
      - 23,906
      - ``place-04.rst``
+   * - full-02 (clock tree)
+     - 3c23156 on place-04
+     - clock tree, setup and hold repair
+     - 211,241
+     - -23.8
+     -
+     - +6.5
+     -
+     -
+     - 26,998
+     - ``full-02.rst``
