@@ -139,3 +139,14 @@ gates, OCV and uncertainty. WNS and TNS are setup figures of the ``func`` mode o
      -
      - 26,998
      - ``full-02.rst``
+   * - full-02 (global route)
+     - 3c23156 on place-04
+     - global route, no repair
+     - 211,241
+     -
+     -
+     -
+     - 0
+     -
+     - 26,998
+     - ``full-02.rst``

@@ -51,3 +51,23 @@ ungated leaf buffer is 51.7 um from its clock pin. The registers alone spread ov
 
 The scan shift simulation (``scripts/scan_shift.sh``) on this stage's netlist, with its clock tree and
 hold buffers, passed all 12 chains.
+
+Global route
+------------
+
+Pin access took 16 minutes and the stage 27 minutes (10 threads), with no overflow and no repair after
+routing (``SKIP_INCREMENTAL_REPAIR = 1``):
+
+::
+
+   Layer   Resource   Demand   Usage
+   M2      1248784    615428   49.28%
+   M3      1723441    608710   35.32%
+   M4      1332073    396469   29.76%
+   M5      1365803     62142    4.55%
+   M6      1054209    109180   10.36%
+   M7      1004806     27493    2.74%
+   Total   7729116   1819422   23.54%
+
+Detailed routing, fill, GDS and the whole sign-off run come next, with detailed routing alone on the
+machine because of its memory (``full-01``).
