@@ -56,6 +56,44 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset enters its domain only through its two-flop reset synchronizer"
 
+# the APB bridge (apb_regs): a four-phase request and acknowledge, each through a two-flop sync_cell
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.ack", "u_apb_regs.request"]
+reason = "the bridge's request (pclk) and acknowledge (clk), each into a two-flop sync_cell of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.q2"]
+reason = "the core's synchronized reset reaches the APB half only through the two-flop sync_cell u_core_reset_sync, so that an access to a core in reset ends in an error"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.held_write", "u_apb_regs.held_addr", "u_apb_regs.held_wdata"]
+to = ["u_apb_regs.cmd_write", "u_apb_regs.cmd_addr", "u_apb_regs.cmd_wdata"]
+reason = "held on pclk from before the request rises until the acknowledge is seen; the clk half loads them only on serve, which follows from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.served_rdata", "u_apb_regs.served_error"]
+to = ["u_apb_regs.resp_rdata", "u_apb_regs.resp_error"]
+reason = "written on clk the cycle before the acknowledge rises and held until the next access; the pclk half loads them only when the synchronized acknowledge is high"
+
+# ports that the register map leaves unused
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+         "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+         "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]",
+         "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register is wider than 16 bits, and the bridge latches an access on psel alone, so that an access whose setup phase falls while the bridge settles is still taken; the wait states come from pready"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]",
+         "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "no register drives these read-data bits: the widest register is 17 bits (seeded groups and the queue flag), and the block identifier 0x43420001 is zero there"
+
 
 # scan ports: the specification gives no budget, so they hold the ones the SDC sets (chain 11 on pclk)
 [[timing.port]]
