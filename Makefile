@@ -46,8 +46,15 @@ scan-shift-bad:
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
-signoff:
-	$(SIGNOFF) run $(CONFIG)
+# the whole sign-off: the flow to GDS, the command, then the project's own scripts for what it doesn't
+# measure (clock tree figures, trunk-layer share, SLVT share, hold buffers, utilization, scan shift).
+# Each runs even when an earlier one fails; the target fails if any of them did.
+signoff: finish
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) report-physical || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	exit $$status
 
 -include flow/flow.mk
 

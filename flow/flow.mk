@@ -12,7 +12,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/flow.m
             DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
 .PHONY: synth floorplan place cts grt route finish place-report check-floorplan place-image \
-        report-physical
+        report-physical eco
 
 # Run the flow up to a stage
 synth floorplan place cts grt route finish:
@@ -32,6 +32,19 @@ check-floorplan: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_place.odb
 PHYSICAL_STAGE ?= 6_final
 report-physical: $(FLOW_RESULTS)/$(PHYSICAL_STAGE).odb
 	PHYSICAL_DATABASE=$< openroad -no_init -exit -threads $(FLOW_THREADS) flow/report_physical.tcl
+
+# ECO on the routed database (flow/eco.tcl): timing repair with the routed parasitics, the changed nets
+# routed again, then the flow's final report and GDS, all under the variant eco. ECO_SPEF_SLOW and
+# ECO_SPEF_FAST may name sign-off's extraction.
+ECO_RESULTS = $(FLOW_WORK_HOME)/results/asap7/chukar/eco
+eco: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc flow/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_MAKE) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 place-image: $(FLOW_RESULTS)/3_place.odb
 	IMAGE_DATABASE=$(FLOW_RESULTS)/3_place.odb IMAGE_FILE=$(FLOW_WORK_HOME)/placement.png QT_QPA_PLATFORM=offscreen \

@@ -1,0 +1,127 @@
+# ECO on the routed database: repair the setup and hold misses left after detailed routing, with the
+# parasitics of the routed wires, then route the changed nets again and fill.
+#
+# Input: 5_eco_in.odb and 5_eco_in.sdc in the ECO variant's results (copies of the base flow's
+# 6_final.odb and 6_final.sdc, made by 'make eco'). Output: 6_1_fill.odb and 6_1_fill.sdc there, from
+# which the flow's own final report and GDS steps run.
+#
+# Environment: ECO_SPEF_SLOW and ECO_SPEF_FAST name SPEF files for the slow and fast corners (for
+# example sign-off's own extraction); without them the routed wires are extracted here with the
+# platform's OpenRCX rules, the same for both corners.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_in.odb 5_eco_in.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+proc eco_log {text} {
+  puts "eco: $text"
+  flush stdout
+}
+
+# Parasitics of the routed wires
+if {[info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) ne ""} {
+  foreach {corner file} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)] {
+    if {![file exists $file]} {
+      error "eco: no SPEF file $file for corner $corner"
+    }
+    eco_log "reading $file for corner $corner"
+    read_spef -corner $corner $file
+  }
+} else {
+  eco_log "extracting the routed wires with $::env(RCX_RULES)"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_eco_in.spef
+  read_spef $::env(RESULTS_DIR)/5_eco_in.spef
+}
+
+eco_log "before the repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Remember each instance's master and place, so that the nets of every new, resized or moved cell can
+# lose their wires afterwards
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Setup first, then hold. The margins follow the flow's own (config.mk).
+repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 10000
+
+# Legalize only what the repair added or resized: every other cell stays where it was routed
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  set was [dict get $before $name]
+  if {[lindex $was 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Nets whose pins are new, resized or moved lose their wires and are routed again
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+eco_log "$changed new, resized or moved cells; [dict size $touched] nets to route again"
+
+global_route -end_incremental
+
+# Detailed routing with the flow's own arguments
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DB_PROCESS_NODE]} {
+  lappend route_args -db_process_node $::env(DB_PROCESS_NODE)
+}
+detailed_route {*}$route_args
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+# Fill and reconnect the supplies of the new cells
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# The flow's final report extracts the new wires and times the result
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
