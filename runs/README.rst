@@ -150,3 +150,25 @@ gates, OCV and uncertainty. WNS and TNS are setup figures of the ``func`` mode o
      -
      - 26,998
      - ``full-02.rst``
+   * - full-02 (detailed route)
+     - 3c23156 on place-04
+     - detailed route, stopped in iteration 3
+     - 211,241
+     -
+     -
+     -
+     -
+     - 5,300 after iteration 2
+     - 26,998
+     - ``full-02.rst``
+   * - logic-01
+     - 1fc44e6, then 07d7dd1, on full-02 after global route
+     - sign-off's logic checks and gate simulation
+     - 211,241
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``logic-01.rst``

@@ -69,5 +69,54 @@ routing (``SKIP_INCREMENTAL_REPAIR = 1``):
    M7      1004806     27493    2.74%
    Total   7729116   1819422   23.54%
 
-Detailed routing, fill, GDS and the whole sign-off run come next, with detailed routing alone on the
-machine because of its memory (``full-01``).
+Detailed route
+--------------
+
+Detailed routing ran alone on the machine with 12 threads and the flow's arguments (ORFS
+``detail_route.tcl``), from the global route above. The machine has 47 GB of memory; 80 GB of swap on the
+scratch disk kept the router alive. It was stopped in its fourth iteration, since it could not have ended
+in the time left for this pass, and left no database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Memory (router's own figure)
+     - Violations after it
+   * - Pin access
+     - 18 min
+     - 2.5 GB
+     -
+   * - Track assignment
+     - 1 min
+     - 4.9 GB
+     -
+   * - Iteration 0
+     - 69 min
+     - 46.9 GB, and 16 GB in swap
+     - 55,031
+   * - Iteration 1
+     - 91 min
+     - 45.6 GB, and up to 36 GB in swap
+     - 7,516
+   * - Iteration 2
+     - 69 min
+     - 43.4 GB, and about 30 GB in swap
+     - 5,300
+   * - Iteration 3
+     - stopped after 11 min
+     -
+     -
+
+The router's memory grows with the share of the die it has routed, not with its threads: in iteration 0
+it held 19.9 GB at 10%, 33.2 GB at 20% and 40.2 GB at 30% with 12 threads, and 18.7 GB and 31.9 GB at
+10% and 20% with 6 (``full-01``). The process held 1,012 anonymous mappings of 50.7 GB in all, the pattern of
+the C library's per-thread heaps. Two short runs of iteration 0 with 6 threads each, one with the jemalloc
+allocator and one with two heaps at most (``MALLOC_ARENA_MAX = 2``), test whether that is fragmentation.
+
+After iteration 2, the 5,300 violations were mostly on M2 and M3: 1,003 shorts and 560 spacing violations
+on M3, 1,731 end-of-line keep-outs and 375 end-of-line spacings on M2. The wire length was 1,051,509 um
+(M2 281,000, M3 368,900, M4 295,100, M5 38,200, M6 56,900, M7 11,500) with 2,005,482 vias.
+
+Fill, GDS and the whole sign-off run have not run on this pass.

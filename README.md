@@ -11,10 +11,12 @@ flat on ASAP7 at 800 MHz at the end-of-life grade, with eight SRAM macros.
 **Status: not signed off.** The RTL, the bench, the constraints and the flow through the clock tree
 and global routing are in place, and sign-off's function checks (lock, design, bench, coverage, mutants)
 pass. Placed timing at SS is within 2 ps of the clock (`place-04`), and 23.8 ps short of it after the
-clock tree, with hold met (`full-02`). Detailed routing, the GDS and the whole `signoff run` in both
-modes are not done yet: the first detailed route (`full-01`) needed more memory than the machine has
-while other runs shared it. The design synthesizes to three times the estimated
-instance count. The runs record (`runs/`) has the figures and causes.
+clock tree, with hold met (`full-02`). Sign-off's logic checks (equivalence, RTL match, structure,
+crossings) and the gate-level bench pass on the netlist after global routing (`logic-01`). Detailed
+routing has not finished: the router needs more memory than the machine's 47 GB, and with swap it took
+over an hour an iteration (`full-02`, stopped in its fourth iteration with 5,300 violations left). So
+there is no GDS and no whole `signoff run` yet, and the RTL is not frozen. The design synthesizes to
+three times the estimated instance count. The runs record (`runs/`) has the figures and causes.
 
 ## Targets and results
 
@@ -36,7 +38,9 @@ instance count. The runs record (`runs/`) has the figures and causes.
 | SLVT share | at most 25% | 7.8% after the clock tree | `full-02`, 3c23156 |
 | Utilization after the clock tree | at most 70% | 62.0% | `full-02`, 3c23156 |
 | Scan shift through all 12 chains | every chain | 12 of 12 on the netlist after the clock tree | `full-02`, 3c23156 |
-| Trunk-layer share, routing, IR drop, DRC, LVS | see the specification | not run yet | |
+| Sign-off logic checks and gate-level bench | pass | equiv, rtl, structure, crossings, gatesim pass; size open | `logic-01`, after global route |
+| Detailed route | no violation | 5,300 violations after iteration 2, stopped | `full-02`, 3c23156 |
+| Trunk-layer share, IR drop, DRC, LVS, routed timing | see the specification | not run yet | |
 
 Every figure names its run in `runs/README.rst`, where the commit of each run is recorded.
 
@@ -63,9 +67,12 @@ of the top-level bench on the RTL. Other targets:
 | `make scan-shift` | Shifts a pattern through every scan chain of the final netlist in Verilator |
 | `make scan-shift-bad` | Runs the scan shift check on damaged copies, each of which must fail |
 | `make signoff-ci` | Runs sign-off's function checks (lock, design, bench) |
-| `make signoff` | Runs `signoff run signoff/chukar.toml` |
+| `make eco` | Repairs timing on the routed database and routes the changed nets again (variant `eco`; not run yet) |
+| `make signoff` | Builds to GDS, then runs `signoff run signoff/chukar.toml`, `make report-physical` and `make scan-shift` |
 
-Results go under `build/`, which you can link to a scratch disk.
+Results go under `build/`, which you can link to a scratch disk. Detailed routing held about 75 GB
+(memory and swap together) on this design; on a machine with less memory, give it swap on the scratch
+disk (`full-02`).
 
 ## Documents
 
