@@ -112,8 +112,13 @@ in the time left for this pass, and left no database.
 The router's memory grows with the share of the die it has routed, not with its threads: in iteration 0
 it held 19.9 GB at 10%, 33.2 GB at 20% and 40.2 GB at 30% with 12 threads, and 18.7 GB and 31.9 GB at
 10% and 20% with 6 (``full-01``). The process held 1,012 anonymous mappings of 50.7 GB in all, the pattern of
-the C library's per-thread heaps. Two short runs of iteration 0 with 6 threads each, one with the jemalloc
-allocator and one with two heaps at most (``MALLOC_ARENA_MAX = 2``), test whether that is fragmentation.
+the C library's per-thread heaps. Two short runs of iteration 0 from the same global route with 6 threads
+each tested whether that is fragmentation. With the jemalloc allocator the router held 17.7 GB at 10% and
+30.3 GB at 20% (18.7 GB and 31.9 GB with the C library's), so the memory is held, not scattered; its pin
+access took 17 minutes with 6 threads, against 18 with 12. The run with two heaps at most
+(``MALLOC_ARENA_MAX = 2``) had not finished pin access after 35 minutes and was stopped. Without swap,
+iteration 0 runs at about 3 minutes for each 10% with 12 threads and 6 with 6 threads; with swap in use it
+took twice as long.
 
 After iteration 2, the 5,300 violations were mostly on M2 and M3: 1,003 shorts and 560 spacing violations
 on M3, 1,731 end-of-line keep-outs and 375 end-of-line spacings on M2. The wire length was 1,051,509 um
