@@ -83,6 +83,7 @@ export FLOW_SDC_FILE          = $(SDC_FILE)
 
 # Global route. The repair after global routing is left out until the clock tree stage closes setup.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL    = flow/grt_layers.tcl
 
 # The stock metric reports time every path again at each stage: the flow's own reports stand instead
 export SKIP_REPORT_METRICS    = 1

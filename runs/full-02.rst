@@ -125,3 +125,12 @@ on M3, 1,731 end-of-line keep-outs and 375 end-of-line spacings on M2. The wire 
 (M2 281,000, M3 368,900, M4 295,100, M5 38,200, M6 56,900, M7 11,500) with 2,005,482 vias.
 
 Fill, GDS and the whole sign-off run have not run on this pass.
+
+Global route with fewer tracks on M2 and M3
+-------------------------------------------
+
+The same clock tree database, routed globally again with the adjustments of ``flow/grt_layers.tcl``
+(M2 0.5, M3 0.4, M4 0.25, M5 to M7 0.15; 3 threads, 15 extra iterations), had no overflow. Demand moved
+off the layers where the detailed route left its violations: M2 464,068 (615,428 before), M3 557,767
+(608,710), M4 502,694 (396,469), M5 129,083 (62,142), M6 149,027 (109,180), M7 33,105 (27,493); 24.95% of
+the resources in all. Whether the detailed route converges faster on it has not been run.
