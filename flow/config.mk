@@ -85,5 +85,10 @@ export FLOW_SDC_FILE          = $(SDC_FILE)
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL    = flow/grt_layers.tcl
 
+# Detailed route: two iterations of the router. On this die the router holds about 75 GB (more than the
+# machine's memory, the rest in swap) and an iteration takes over an hour, so the first full pass stops
+# after two and carries the remaining violations into sign-off as listed misses.
+export DETAILED_ROUTE_END_ITERATION ?= 2
+
 # The stock metric reports time every path again at each stage: the flow's own reports stand instead
 export SKIP_REPORT_METRICS    = 1
