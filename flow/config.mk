@@ -89,6 +89,10 @@ export PRE_GLOBAL_ROUTE_TCL    = flow/grt_layers.tcl
 # machine's memory, the rest in swap) and an iteration takes over an hour, so the first full pass stops
 # after two and carries the remaining violations into sign-off as listed misses.
 export DETAILED_ROUTE_END_ITERATION ?= 2
+# Antennas are repaired at global route (diodes, up to five rounds). Each repair after the detailed route
+# reruns the router over the whole die, which this pass cannot afford; violations that remain are reported
+# by the flow's check_antennas and by sign-off.
+export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 
 # The stock metric reports time every path again at each stage: the flow's own reports stand instead
 export SKIP_REPORT_METRICS    = 1

@@ -81,7 +81,7 @@ $(eval $(call stage_settings,cts,CTS_ARGS SKIP_CTS_REPAIR_TIMING CTS_SETUP_REPAI
   constraints/grade.tcl))
 $(eval $(call stage_settings,grt,GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT, \
   flow/fastroute.tcl flow/grt_layers.tcl))
-$(eval $(call stage_settings,route,DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS))
+$(eval $(call stage_settings,route,DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION SKIP_ANTENNA_REPAIR_POST_DRT MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS))
 
 $(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil: $(OBJECTS_DIR)/synth.settings
 $(RESULTS_DIR)/2_1_floorplan.odb: $(OBJECTS_DIR)/floorplan.settings
