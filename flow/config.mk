@@ -94,5 +94,10 @@ export DETAILED_ROUTE_END_ITERATION ?= 2
 # by the flow's check_antennas and by sign-off.
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 
+# Final report: sign-off analyses the supply drop from its own extraction and the real supply points, so
+# the flow's own drop analysis of the whole grid is left out of the final report.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
 # The stock metric reports time every path again at each stage: the flow's own reports stand instead
 export SKIP_REPORT_METRICS    = 1
