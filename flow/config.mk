@@ -85,9 +85,9 @@ export FLOW_SDC_FILE          = $(SDC_FILE)
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL    = flow/grt_layers.tcl
 
-# Detailed route: two iterations of the router. On this die the router holds about 75 GB (more than the
-# machine's memory, the rest in swap) and an iteration takes over an hour, so the first full pass stops
-# after two and carries the remaining violations into sign-off as listed misses.
+# Detailed route: the router stops after its iteration 2, the third. On this die an iteration takes about
+# an hour and holds up to 48 GB (more than the machine's memory in full-02, the rest in swap), so the first
+# full pass stops there and carries the remaining violations into sign-off as listed misses (full-03).
 export DETAILED_ROUTE_END_ITERATION ?= 2
 # Antennas are repaired at global route (diodes, up to five rounds). Each repair after the detailed route
 # reruns the router over the whole die, which this pass cannot afford; violations that remain are reported

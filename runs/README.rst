@@ -172,3 +172,14 @@ gates, OCV and uncertainty. WNS and TNS are setup figures of the ``func`` mode o
      -
      -
      - ``logic-01.rst``
+   * - full-03
+     - 03e4040 on full-02 (clock tree)
+     - detailed route (iteration 2), fill, GDS, whole sign-off run
+     - 211,241
+     - -36.1
+     - -0.96
+     - -8.1 (SS), -12.9 (TT)
+     - 0 (global route)
+     - 3,751 (router); 10 rules in sign-off's DRC
+     - 26,998
+     - ``full-03.rst``
