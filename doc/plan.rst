@@ -457,3 +457,12 @@ The reference model writes the stimulus and the expected outputs of every bench 
 ``tests/cases``. The testbench drives them, checks every output bit and the 24-cycle latency of every
 subcarrier, and prints the figures that the sign-off goals read. The model's own tests check the
 arithmetic against floating point and the tracking loop's convergence after a phase step.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 82d7971, the last change to ``rtl/``. The first full pass ran on it from
+synthesis to GDS and through the whole sign-off run (``full-03`` in the runs record). A later change to
+the RTL needs a reason from a report, a review or a failing test, named in its commit message and in the
+runs record. The open items that may give such a reason are listed in ``signoff/pending``: the instance
+count above the size ceiling and the clock insertion delay above 350 ps, among others.

@@ -6,17 +6,18 @@ beams with a fixed 24-cycle latency, tracks the 16 x 4 channel of each of the 11
 decisions between DMRS estimates, and rebuilds every group's MMSE filter each symbol. The block is closed
 flat on ASAP7 at 800 MHz at the end-of-life grade, with eight SRAM macros.
 
-![Placement of place-04](doc/placement.png)
+![Routed layout of full-03; the white crosses are the router's remaining violations](doc/layout.png)
 
-**Status: not signed off.** The RTL, the bench, the constraints and the flow through the clock tree
-and global routing are in place, and sign-off's function checks (lock, design, bench, coverage, mutants)
-pass. Placed timing at SS is within 2 ps of the clock (`place-04`), and 23.8 ps short of it after the
-clock tree, with hold met (`full-02`). Sign-off's logic checks (equivalence, RTL match, structure,
-crossings) and the gate-level bench pass on the netlist after global routing (`logic-01`). Detailed
-routing has not finished: the router needs more memory than the machine's 47 GB, and with swap it took
-over an hour an iteration (`full-02`, stopped in its fourth iteration with 5,300 violations left). So
-there is no GDS and no whole `signoff run` yet, and the RTL is not frozen. The design synthesizes to
-three times the estimated instance count. The runs record (`runs/`) has the figures and causes.
+**Status: not signed off.** The first full pass has run: the design is routed, filled and streamed to
+GDS, and `signoff run signoff/chukar.toml` has run whole on it in both modes (`func`, `shift`) at every
+corner (`full-03`), ending in SIGNOFF FAIL. The function, logic, structure, crossing, placement,
+parasitics, corner and power checks pass. The misses are listed in `signoff/pending` with their figures:
+setup at SS is 36 ps short after routing and hold 8 to 13 ps short on scan inputs, with no repair after
+routing yet; 1,446 pins exceed the data slew limit; the router was stopped after its third iteration with
+3,751 violations, which leave shorts for LVS and spacing errors for DRC; two weight memory supply pins
+are cut off from the grid, so the drop analysis cannot run; the clock insertion delay is 503 ps against
+350; and the design is three times the estimated instance count. The RTL is frozen at commit 82d7971
+(`doc/plan.rst`, RTL freeze). The runs record (`runs/`) has the figures and causes.
 
 ## Targets and results
 
@@ -32,15 +33,17 @@ three times the estimated instance count. The runs record (`runs/`) has the figu
 | Core clock at SS, 0.63 V, 100 C, EOL derates | 1.25 ns | WNS -1.9 ps after placement (estimate at the SRAMs) | `place-04`, 82d7971 |
 | Global route overflow | none | none, 21.4% of resources after placement | `place-04`, 82d7971 |
 | Core clock at SS after the clock tree | 1.25 ns | WNS -23.8 ps, hold met (placement parasitics) | `full-02`, 3c23156 |
-| Clock skew over every sink, SRAMs included | at most 80 ps | 72.4 ps at SS, 73.0 ps at FF (placement parasitics) | `full-02`, 3c23156 |
-| Clock insertion delay | at most 350 ps | 527.3 ps at SS | `full-02`, 3c23156 |
-| Hold buffers | below 8% of cell area | 7.7% | `full-02`, 3c23156 |
-| SLVT share | at most 25% | 7.8% after the clock tree | `full-02`, 3c23156 |
-| Utilization after the clock tree | at most 70% | 62.0% | `full-02`, 3c23156 |
-| Scan shift through all 12 chains | every chain | 12 of 12 on the netlist after the clock tree | `full-02`, 3c23156 |
-| Sign-off logic checks and gate-level bench | pass | equiv, rtl, structure, crossings, gatesim pass; size open | `logic-01`, after global route |
-| Detailed route | no violation | 5,300 violations after iteration 2, stopped | `full-02`, 3c23156 |
-| Trunk-layer share, IR drop, DRC, LVS, routed timing | see the specification | not run yet | |
+| Core clock at SS after routing, sign-off | 1.25 ns | WNS -36.1 ps, TNS -0.96 ns, 84 endpoints (estimate at the SRAMs) | `full-03`, 03e4040 |
+| Hold after routing, sign-off | no miss | -8.1 ps at SS, -12.9 ps at TT, -12.0 ps at FF, on scan inputs | `full-03`, 03e4040 |
+| Clock skew over every sink, SRAMs included | at most 80 ps | 75.7 ps at SS, 65.4 ps at FF (routed parasitics) | `full-03`, 03e4040 |
+| Clock insertion delay | at most 350 ps | 502.8 ps at SS | `full-03`, 03e4040 |
+| Trunk-layer share, wire above the leaves on M6 and M7 | at least 90% | 92.4% | `full-03`, 03e4040 |
+| Hold buffers | below 8% of cell area | 7.7% | `full-03`, 03e4040 |
+| SLVT share | at most 25% | 7.8% | `full-03`, 03e4040 |
+| Utilization | at most 70% | 62.0% | `full-03`, 03e4040 |
+| Scan shift through all 12 chains | every chain | 12 of 12 on the final netlist | `full-03`, 03e4040 |
+| Detailed route | no violation | 3,751 violations after iteration 2, where the flow stops | `full-03`, 03e4040 |
+| Whole sign-off run, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; macros, grid, routing, ir, drc, lvs, slack, clocks, electrical fail; size open | `full-03`, 03e4040 |
 
 Every figure names its run in `runs/README.rst`, where the commit of each run is recorded.
 
@@ -70,9 +73,10 @@ of the top-level bench on the RTL. Other targets:
 | `make eco` | Repairs timing on the routed database and routes the changed nets again (variant `eco`; not run yet) |
 | `make signoff` | Builds to GDS, then runs `signoff run signoff/chukar.toml`, `make report-physical` and `make scan-shift` |
 
-Results go under `build/`, which you can link to a scratch disk. Detailed routing held about 75 GB
-(memory and swap together) on this design; on a machine with less memory, give it swap on the scratch
-disk (`full-02`).
+Results go under `build/`, which you can link to a scratch disk. Detailed routing peaks at 48 GB on this
+design and takes about four hours with 14 threads; on a machine with less memory, give it swap on the
+scratch disk, and preload the jemalloc allocator (`LD_PRELOAD`), which gives memory back between the
+router's batches (`full-02`, `full-03`).
 
 ## Documents
 
