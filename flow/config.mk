@@ -55,6 +55,10 @@ export MAX_ROUTING_LAYER       = M7
 export MIN_CLK_ROUTING_LAYER   = M6
 export HOLD_SLACK_MARGIN       = 10
 export SETUP_SLACK_MARGIN      = 0
+# Every repair_design (placement, after the tree, global route) aims 20% under the 70 ps slew limit.
+# In full-04, the design repaired to the limit at global-route parasitics had 356 pins over it with the
+# routed wires at SS, most of them within 20% of it.
+export SLEW_MARGIN             = 20
 
 # Placement
 export PLACE_DENSITY         = 0.60
@@ -75,7 +79,10 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {80 60}
 # repair moves into the hook, after the constraints are read again.
 export PRE_CTS_TCL            = flow/cts_pre.tcl
 export CTS_GATE_GROUP         = 32
-export CTS_GATE_CELL          = ICGx2_ASAP7_75t_SL
+# Every clock gate becomes an ICGx4 in SLVT. In full-04 the 30 latest sinks (up to 350.8 ps, routed)
+# hung under one ICGx2 whose output rose in 80 ps into its two-level subtree; the x4 has the same 2.2 fF
+# clock pin and 0.03 um2 more area.
+export CTS_GATE_CELL          = ICGx4_ASAP7_75t_SL
 export CTS_PORT_BUFFER        = 1
 
 # Build the tree of SLVT buffers 70 um apart from a buffer at the clock pin, after the large clock gates

@@ -124,7 +124,10 @@ source flow/cts_balance.tcl
 
 # Move each memory driver up the tree until the memory lands at the early edge of the register arrivals,
 # within 10 ps of the earliest register. A late memory clock turns each memory input's 50 ps hold into a
-# chain of hold buffers. The delay from a net's source to the memory pin is taken as it is now.
+# chain of hold buffers. A level takes 20 to 25 ps, so a move that would clock the memory before the
+# earliest register is not made: in full-04 such moves put the memories 6 to 20 ps ahead of every
+# register, and the routed skew over all sinks reached 87 ps with 67 ps among the registers. The delay
+# from a net's source to the memory pin is taken as it is now.
 if {[llength $::memory_clock_drivers]} {
   estimate_parasitics -placement
   set earliest inf
@@ -156,8 +159,12 @@ if {[llength $::memory_clock_drivers]} {
       if {$upper_source eq "NULL"} {
         break
       }
+      set upper_arrival [expr {[get_property [get_pins "[[$upper_source getInst] getName]/[[$upper_source getMTerm] getName]"] arrival_max_rise] + $offset}]
+      if {$upper_arrival < $earliest} {
+        break
+      }
       set net $upper
-      set arrival [expr {[get_property [get_pins "[[$upper_source getInst] getName]/[[$upper_source getMTerm] getName]"] arrival_max_rise] + $offset}]
+      set arrival $upper_arrival
       incr levels
     }
     if {$levels} {
@@ -180,7 +187,8 @@ source flow/scan_reorder.tcl
 
 # Repair slew, capacitance and fanout again. The copies of a split clock gate share its enable and test
 # enable, whose nets now reach across the gate's registers, and the tree moved cells since placement.
-repair_design
+# The slew margin is the flow's (flow/config.mk).
+repair_design -slew_margin $::env(SLEW_MARGIN)
 
 # Repair setup on the worst 5% of the failing endpoints, then every hold miss, and legalize the new
 # cells. Repairing every setup endpoint took over an hour on 2,000 endpoints without closing them. Hold

@@ -99,12 +99,12 @@ $(eval $(call stage_settings,floorplan,DIE_AREA CORE_AREA MACRO_ROWS_HALO_X \
 $(eval $(call stage_settings,place,PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
   CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT DETAIL_PLACEMENT_ARGS))
 $(eval $(call stage_settings,global_place,,flow/stream_registers.tcl))
-$(eval $(call stage_settings,resize,POST_RESIZE_TCL,flow/scan_stitch.tcl flow/place_repair.tcl))
+$(eval $(call stage_settings,resize,POST_RESIZE_TCL SLEW_MARGIN,flow/scan_stitch.tcl flow/place_repair.tcl))
 $(eval $(call stage_settings,cts,CTS_ARGS SKIP_CTS_REPAIR_TIMING CTS_SETUP_REPAIR HOLD_SLACK_MARGIN \
-  SETUP_SLACK_MARGIN CTS_GATE_GROUP CTS_GATE_CELL CTS_PORT_BUFFER SCAN_REORDER_WINDOW,flow/cts_pre.tcl flow/cts.tcl \
+  SETUP_SLACK_MARGIN SLEW_MARGIN CTS_GATE_GROUP CTS_GATE_CELL CTS_PORT_BUFFER SCAN_REORDER_WINDOW,flow/cts_pre.tcl flow/cts.tcl \
   flow/cts_balance.tcl flow/clock_gate_split.tcl flow/scan_reorder.tcl $(FLOW_SDC_FILE) \
   constraints/grade.tcl))
-$(eval $(call stage_settings,grt,GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR TNS_END_PERCENT SKIP_LAST_GASP \
+$(eval $(call stage_settings,grt,GLOBAL_ROUTE_ARGS SLEW_MARGIN SKIP_INCREMENTAL_REPAIR TNS_END_PERCENT SKIP_LAST_GASP \
   MAX_REPAIR_ANTENNAS_ITER_GRT, \
   flow/fastroute.tcl flow/grt_layers.tcl))
 $(eval $(call stage_settings,route,DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION SKIP_ANTENNA_REPAIR_POST_DRT MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS))
