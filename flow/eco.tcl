@@ -58,7 +58,7 @@ global_route -start_incremental
 
 # Repair slew, capacitance and fanout against the SDC's limits first, then setup, then hold. The margins
 # follow the flow's own (config.mk).
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 10000
 

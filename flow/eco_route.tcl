@@ -8,7 +8,12 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DB_PROCESS_NODE]} {
   lappend route_args -db_process_node $::env(DB_PROCESS_NODE)
 }
-detailed_route {*}$route_args
+# Skip the router when the repair changed no net, since it would still take the whole design's memory
+if {[design_is_routed]} {
+  puts "eco: every net is routed, nothing to route again"
+} else {
+  detailed_route {*}$route_args
+}
 if {[check_antennas]} {
   repair_antennas
   detailed_route {*}$route_args

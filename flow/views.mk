@@ -1,6 +1,6 @@
 # Hand-off views
 
-VIEWS_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_DATABASE ?= $(ECO_RESULTS)/6_final.odb
 VIEWS_GDS      ?= $(basename $(VIEWS_DATABASE)).gds
 VIEWS_DIR      ?= $(FLOW_WORK_HOME)/views
 VIEWS_RULES    ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -15,7 +15,7 @@ VIEWS_SCRIPTS   = flow/views_load.tcl
 VIEWS_OPENROAD  = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_OUTPUT=$@ \
                   openroad -no_init -exit -threads $(FLOW_THREADS)
 
-.PHONY: views views-gds views-lef views-verilog views-spef views-liberty views-sdc views-force
+.PHONY: views views-gds views-lef views-verilog views-spef views-liberty views-sdc views-force views-commit
 
 views: views-gds views-lef views-verilog views-spef views-liberty views-sdc
 	@echo "views: done, from $(VIEWS_DATABASE)"
@@ -68,3 +68,11 @@ $(VIEWS_DIR)/chukar_%.sdc: constraints/chukar_%.sdc $(VIEWS_SPEF) $(VIEWS_SETTIN
                            $(VIEWS_SCRIPTS) constraints/grade.tcl
 	@echo "views: constraints of mode $*"
 	VIEWS_CORNER=ss VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SDC=$< $(VIEWS_OPENROAD) flow/views_sdc.tcl
+
+# Copy the abstract and the timing models into views/, where sign-off holds them equal to freshly built
+# ones. Run it on the database that was signed off.
+VIEWS_COMMITTED = views
+views-commit: views-lef views-liberty
+	@mkdir -p $(VIEWS_COMMITTED)
+	cp $(VIEWS_DIR)/chukar.lef $(VIEWS_LIBERTY) $(VIEWS_COMMITTED)/
+	@echo "views: copied the LEF and $(words $(VIEWS_LIBERTY)) timing models from $(VIEWS_DATABASE) to $(VIEWS_COMMITTED)/"
