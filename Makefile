@@ -46,20 +46,25 @@ scan-shift-bad:
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
-# the whole sign-off: the flow to GDS and the ECO on the routed database, the command on the ECO's
-# database, then the project's own scripts for what it doesn't measure (clock tree figures, trunk-layer
-# share, SLVT share, hold buffers, utilization, scan shift). Each runs even when an earlier one fails;
-# the target fails if any of them did.
+# the whole sign-off: the flow to GDS and the ECO on the routed database, the hand-off views, the command
+# on the ECO's database, then the project's own scripts for what it doesn't measure (clock tree figures,
+# trunk-layer share, SLVT share, hold buffers, utilization, scan shift) and the end-of-life timing reports
+# and drop maps. Each runs even when an earlier one fails; the target fails if any of them did.
 ECO_FINAL = build/chukar/results/asap7/chukar/eco
 signoff: eco
 	status=0; \
+	$(MAKE) -j3 views || status=1; \
 	$(SIGNOFF) run $(CONFIG) || status=1; \
 	$(MAKE) report-physical PHYSICAL_RESULTS=$(ECO_FINAL) || status=1; \
 	SCAN_NETLIST=$(ECO_FINAL)/6_final.v $(MAKE) scan-shift || status=1; \
+	$(MAKE) -j6 timing-reports || status=1; \
+	$(MAKE) ir-map || status=1; \
 	exit $$status
 
 -include flow/flow.mk
 -include flow/views.mk
+-include flow/reports.mk
+-include flow/ir.mk
 
 clean:
 	rm -rf build/chukar build/signoff

@@ -528,8 +528,10 @@ SLVT BUFx16f and BUFx24 buffers about 70 um apart and routed on M6 and M7, for l
 life. The SLVT buffers cost under 2% of the instances against the 25% SLVT limit.
 
 Every clock gate drives at most 32 registers. A gate of the RTL with more registers is copied once for
-every group of about 32 registers near each other, and each copy (ICGx2, SLVT) sits at the middle of
-its group. The copies share the original's clock, enable and test enable. Without the split, the
+every group of about 32 registers near each other, and each copy sits at the middle of its group. The
+copies share the original's clock, enable and test enable. Every clock gate is an ICGx4 in SLVT, which
+has the clock pin load of the ICGx2 and twice its drive. In ``full-04`` the latest sinks hung under an
+ICGx2 whose output rose in 80 ps into its two-level tree. Without the split, the
 snapshot gate of the update engine (1,184 registers) and the tracker's row gates (about 550 each) got
 deep trees of their own, and the tree builder delayed every other branch to match them.
 
@@ -537,7 +539,9 @@ The tree builder balances the gated branches only coarsely, so every clock gate 
 more than 20 ps before the median of the ungated registers gets a chain of BUFx2 buffers in front of its
 clock pin. The eight SRAM clock pins are taken off the clock net while the tree is built, because the tree
 builder would give them a tree of their own. Each then gets a BUFx6f of its own, fed from the tree level
-whose arrival puts the SRAM at the early edge of the register arrivals. An SRAM clock pin is 25 fF, about
+whose arrival puts the SRAM at the early edge of the register arrivals, but never before the earliest
+register. One level takes 20 to 25 ps, and in ``full-04`` such a move put every SRAM 6 to 20 ps ahead of
+the registers, which widened the window over all sinks to 87 ps. An SRAM clock pin is 25 fF, about
 fifty register clock pins, and a late SRAM clock turns the 50 ps hold of each SRAM input into a chain of
 hold buffers.
 

@@ -104,7 +104,7 @@ export FLOW_SDC_FILE          = $(SDC_FILE)
 export SKIP_INCREMENTAL_REPAIR = 0
 export TNS_END_PERCENT         = 20
 export SKIP_LAST_GASP          = 1
-export PRE_GLOBAL_ROUTE_TCL    = flow/grt_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL    = flow/grt_pre.tcl
 
 # The platform's technology LEF has no antenna rules, so a repair after the detailed route would only
 # rerun the router over the whole die

@@ -185,18 +185,10 @@ report_clock_skew -setup
 # Restitch the scan chains by clock leaf before the hold repair
 source flow/scan_reorder.tcl
 
-# Repair slew, capacitance and fanout again. The copies of a split clock gate share its enable and test
-# enable, whose nets now reach across the gate's registers, and the tree moved cells since placement.
-# The slew margin is the flow's (flow/config.mk).
-repair_design -slew_margin $::env(SLEW_MARGIN)
-
-# Repair setup on the worst 5% of the failing endpoints, then every hold miss, and legalize the new
-# cells. Repairing every setup endpoint took over an hour on 2,000 endpoints without closing them. Hold
-# repair stopped at its default 10,000 passes with 24 ns of TNS left on 13,000 failing scan links.
-if {$::env(CTS_SETUP_REPAIR)} {
-  repair_timing_helper -setup -repair_tns 5 -skip_last_gasp
-}
-repair_timing_helper -hold -max_passes 40000
+# Legalize the balancing buffers and the moved scan buffers. The repairs run at the start of the global
+# route stage (flow/cts_repair.tcl), in a session of their own: run here, after the edits above,
+# repair_design stopped on a stale pin (ORD-2018, or a crash in RepairDesign::repairDriver), while the
+# same database passed it once written and read again.
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

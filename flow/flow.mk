@@ -105,8 +105,8 @@ $(eval $(call stage_settings,cts,CTS_ARGS SKIP_CTS_REPAIR_TIMING CTS_SETUP_REPAI
   flow/cts_balance.tcl flow/clock_gate_split.tcl flow/scan_reorder.tcl $(FLOW_SDC_FILE) \
   constraints/grade.tcl))
 $(eval $(call stage_settings,grt,GLOBAL_ROUTE_ARGS SLEW_MARGIN SKIP_INCREMENTAL_REPAIR TNS_END_PERCENT SKIP_LAST_GASP \
-  MAX_REPAIR_ANTENNAS_ITER_GRT, \
-  flow/fastroute.tcl flow/grt_layers.tcl))
+  MAX_REPAIR_ANTENNAS_ITER_GRT CTS_SETUP_REPAIR HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN, \
+  flow/fastroute.tcl flow/grt_pre.tcl flow/cts_repair.tcl flow/grt_layers.tcl))
 $(eval $(call stage_settings,route,DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION SKIP_ANTENNA_REPAIR_POST_DRT MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS))
 
 $(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil: $(OBJECTS_DIR)/synth.settings

@@ -1,0 +1,4 @@
+# Before global routing
+
+source flow/cts_repair.tcl
+source flow/grt_layers.tcl
