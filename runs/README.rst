@@ -238,3 +238,14 @@ gates, OCV and uncertainty. WNS and TNS are setup figures of the ``func`` mode o
      - 0 (router)
      - 25,427
      - ``full-04.rst``
+   * - full-05 (global route)
+     - 2dfefa1, RTL 82d7971
+     - global route, slew, setup and hold repair; detailed route stopped unfinished
+     -
+     - -295.6 (scan_out)
+     - -0.827
+     - +10.0 (with margin)
+     - 0
+     -
+     -
+     - ``full-05.rst``

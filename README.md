@@ -78,10 +78,13 @@ of the top-level bench on the RTL. Other targets:
 | `make scan-shift` | Shifts a pattern through every scan chain of the final netlist in Verilator |
 | `make scan-shift-bad` | Runs the scan shift check on damaged copies, each of which must fail |
 | `make signoff-ci` | Runs sign-off's function checks (lock, design, bench) |
-| `make eco` | Repairs slew, setup and hold on the routed database and routes the changed nets again (variant `eco`; not run yet) |
-| `make views` | Writes the hand-off views of the final database into `build/chukar/views`: GDS, abstract LEF, netlist, SPEF, a Liberty model for each of SS, TT and FF, and the SDC of each mode |
+| `make eco` | Repairs slew, setup and hold on the routed database and routes the changed nets again in a session of its own (variant `eco`; not run to completion yet) |
+| `make views` | Writes the hand-off views of the ECO's database (`VIEWS_DATABASE` names another) into `build/chukar/views`: GDS, abstract LEF, netlist, SPEF, a Liberty model for each of SS, TT and FF, and the SDC of each mode |
+| `make views-commit` | Copies the abstract LEF and the three Liberty models into `views/`, where sign-off holds them equal to freshly built ones |
+| `make timing-reports` | Writes setup and hold of both modes at SS, TT and FF with the end-of-life grade and the routed parasitics into `build/chukar/reports`, one session each, and a summary |
+| `make ir-map` | Draws the static drop of each rail from sign-off's result (`build/signoff/chukar/ir`) over the die, with a summary of the worst pins |
 | `make place-image IMAGE_STAGE=4_cts` | Draws the layout and the estimated congestion of a saved database |
-| `make signoff` | Builds to GDS, runs the ECO, then `signoff run signoff/chukar.toml` on the ECO's database, `make report-physical` and `make scan-shift` |
+| `make signoff` | Builds to GDS, runs the ECO, builds the views, then runs `signoff run signoff/chukar.toml` on the ECO's database, `make report-physical`, `make scan-shift`, `make timing-reports` and `make ir-map` |
 
 Results go under `build/`, which you can link to a scratch disk. `make route` and `make eco` run the
 router with 14 threads (`ROUTE_THREADS`) and the jemalloc allocator, which gives memory back between
