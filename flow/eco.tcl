@@ -56,6 +56,26 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Rebuild the repeaters from each chain's last flop to its scan_out port (flow/scan_out_repeaters.tcl):
+# BUFx8 at most 60 um apart instead of the BUFx2 run about 7 um apart that the global route stage's
+# slew repair left, which missed the func mode's 625 ps output budget by up to 273 ps at SS in full-05.
+# At 60 um the slowest port had 278 ps of slack at SS with placement parasitics on that database, and
+# the repeaters' outputs rose in 21 ps.
+set scan_out_spacing 60
+source flow/scan_out_repeaters.tcl
+set scan_out_ports {}
+foreach port [$block getBTerms] {
+  if {[string match {scan_out\[*\]} [$port getName]]} {
+    lappend scan_out_ports [$port getName]
+  }
+}
+if {[llength $scan_out_ports] != 12} {
+  error "eco: expected 12 scan_out ports, found [llength $scan_out_ports]"
+}
+lassign [scan_out_repeaters $scan_out_ports $scan_out_spacing BUFx8_ASAP7_75t_SL \
+           eco_scan_out] removed placed
+eco_log "scan_out: removed $removed repeaters, placed $placed"
+
 # Repair slew, capacitance and fanout against the SDC's limits first, then setup, then hold. The margins
 # follow the flow's own (config.mk).
 repair_design -slew_margin $::env(SLEW_MARGIN)
