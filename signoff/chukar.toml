@@ -132,3 +132,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the twelve chains are stitched by location after global placement, so the RTL has no chain"
+
+# hand-off views: the committed abstract and timing models equal the ones make views builds from the
+# signed-off database (flow/views_lef.tcl, flow/views_liberty.tcl; make views-commit copies them)
+[[rebuilt]]
+committed = "views/chukar.lef"
+built = "build/chukar/views/chukar.lef"
+
+[[rebuilt]]
+committed = "views/chukar_*.lib"
+built = "build/chukar/views/chukar_*.lib"
