@@ -249,3 +249,25 @@ gates, OCV and uncertainty. WNS and TNS are setup figures of the ``func`` mode o
      -
      -
      - ``full-05.rst``
+   * - full-05 (detailed route)
+     - 931fd7a (flow of 2dfefa1), RTL 82d7971
+     - detailed route (no cap), fill, GDS, own scripts, whole sign-off run (``-D variant=base``)
+     - 200,591
+     - +4.9 (registers); -272.6 (``scan_out[10]``)
+     - -0.541
+     - +7.4 (FF)
+     -
+     - 0 (router); sign-off's DRC passes
+     - 26,395
+     - ``full-05.rst``
+   * - full-05 (ECO)
+     - e4a15b8, a1df2e8
+     - ECO repair done (WNS +0.2 ps, scan_out met); its detailed route stopped unfinished
+     -
+     - +0.2 (ECO's own extraction)
+     -
+     - +10.0 (with margin)
+     -
+     -
+     -
+     - ``full-05.rst``

@@ -186,3 +186,120 @@ The ECO's detailed route did not finish:
   before the ECO, and no metal fill is added after the route (the fill step only copies the database).
 
 Sign-off therefore ran on the routed database before the ECO (``-D variant=base``), below.
+
+Sign-off on the routed database before the ECO
+----------------------------------------------
+
+``signoff run signoff/chukar.toml -D variant=base --record`` (commit f6908e4 with the pending list of
+commit 931fd7a) took 45 minutes and ended::
+
+   SIGNOFF FAIL chukar (not signed off): 24 passed; failed: drc, slack, clocks; open: electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``full-04`` (checks run alone)
+     - ``full-05`` (whole run)
+   * - Setup, registers, SS
+     - +15.8 ps
+     - +4.9 ps (``row_layer[0]`` to the lane's ``a_re_0[9]``)
+   * - Output setup, ``func``
+     - met
+     - ``scan_out[10]`` -272.6 ps at SS (4 of 134 outputs), -27.4 ps at TT, +123.0 ps at FF
+   * - Hold
+     - +3.2 ps
+     - +7.4 ps at FF (``apb_paddr[1]``), +15.1 ps at TT, +28.7 ps at SS
+   * - Data slew, SS, TT, FF
+     - 355, 58, 58 pins over
+     - 139, 99, 96 pins over, worst 183 ps at ``place135470/A``
+   * - Clock slew, TT
+     - pass
+     - 35 of 20,877 pins over 45 ps, worst 111 ps
+   * - DRC, 118 of 589 windows
+     - M8.S.1, 268 markers
+     - no rule beyond the 18 that stock blocks break; the pending row is stale
+   * - Static drop, VDD and VSS
+     - 1.56% and 2.25%
+     - 1.66% and 1.80% (79.1 mW at TT, an estimate)
+   * - LVS, routing, grid, macros, placement
+     - pass
+     - pass
+   * - Bench, coverage, mutants, equivalence, gate-level runs
+     - not run
+     - pass
+
+The drop maps of ``make ir-map`` are ``full-05-ir-vdd.png`` and ``full-05-ir-vss.png``; the worst pins
+are ``clkbuf_6_22_0_clock_port_net_regs`` (VDD, 11.6 mV) and ``u_mag_ram.rdata[187]`` (VSS, 12.6 mV),
+both near the channel memories at y = 151 um.
+
+``make timing-reports`` on the same database and sign-off's extraction agreed with sign-off (summary
+lines)::
+
+   mode   corner group         setup_wns  setup_tns   hold_wns   hold_tns setup_failing hold_failing
+   func   ss     design           -272.6     -541.2       28.7        0.0             4            0
+   func   tt     design            -27.4      -27.4       15.1        0.0             1            0
+   func   ff     design            123.0        0.0        7.4        0.0             0            0
+   shift  ss     design            987.6        0.0       28.7        0.0             0            0
+   shift  tt     design           1067.8        0.0       15.1        0.0             0            0
+   shift  ff     design           1115.5        0.0        7.4        0.0             0            0
+
+The gate-level runs on the routed netlist (sign-off's ``gatesim``, 9 tests with 4 seeds each) printed
+``FIGURE detect_latency_cycles 24`` in all 36 runs and ``FIGURE update_latency_cycles 318`` in all of
+them; the four ``workload`` runs, which measure it, also printed ``FIGURE subcarrier_interval_cycles 8``.
+
+Project scripts on the routed database
+--------------------------------------
+
+``make report-physical`` (wires extracted with the platform's OpenRCX rules):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``full-04``
+     - ``full-05``
+     - Target
+   * - ``clk`` insertion delay at SS
+     - 350.8 ps
+     - 348.1 ps
+     - at most 350 ps
+   * - ``clk`` skew over every sink, SS and FF
+     - 87.1 and 59.4 ps
+     - 63.3 and 55.2 ps
+     - at most 80 ps
+   * - SRAM clock pins at SS
+     - the earliest sinks, from 263.8 ps
+     - 305.7 to 322.9 ps (registers 284.8 to 348.1 ps)
+     - inside the window
+   * - Trunk-layer share
+     - 91.2%
+     - 89.6% (17,906 of 19,989 um above the leaves)
+     - at least 90%
+   * - Hold buffers
+     - 0.9% (3,306)
+     - 1.5% (5,237: scan links 650, SRAM inputs 425, other 4,162)
+     - below 8%
+   * - SLVT share
+     - 11.0%
+     - 11.3%
+     - at most 25%
+   * - Utilization
+     - 59.2%
+     - 60.9%
+     - at most 70%
+
+Clock wire by layer (um), above the leaves and at them: M2 214 and 11,585; M3 558 and 18,404; M4 720
+and 9,626; M5 592 and 2,248; M6 10,161 and 484; M7 7,745 and 61. ``make scan-shift`` on the routed
+netlist: 12 of 12 chains pass.
+
+Open after this run
+-------------------
+
+- ``scan_out`` output setup and data slew: repaired by the ECO's repair, not routed (above).
+- Clock slew at TT: 35 pins. ``value[31]`` of one tap register sees 111 ps, 15 um from its leaf
+  buffer, whose seven other sinks see 14 to 27 ps; its routed wire was not traced.
+- Trunk-layer share 89.6%: 2,083 um of clock wire above the leaves on M2 to M5, not traced to nets.
+- The SRAM clocks at the early edge (the delay buffer change) were not run; the hold buffers stay at
+  1.5% of the cell area.

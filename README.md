@@ -6,21 +6,19 @@ beams with a fixed 24-cycle latency, tracks the 16 x 4 channel of each of the 11
 decisions between DMRS estimates, and rebuilds every group's MMSE filter each symbol. The block is closed
 flat on ASAP7 at 800 MHz at the end-of-life grade, with eight SRAM macros.
 
-![Routed layout of full-04: the four 64x256 memories on the north edge face east into channels of their own, and the weight memories on the south edge face west into their lanes' bays (make place-image IMAGE_STAGE=6_final)](doc/layout.png)
+![Routed layout of full-05: the four 64x256 memories on the north edge face east into channels of their own, and the weight memories on the south edge face west into their lanes' bays (make place-image IMAGE_STAGE=6_final)](doc/layout.png)
 
-**Status: not signed off.** No whole sign-off run has passed. The last whole run (`full-03`, on the
-first floorplan) ended in SIGNOFF FAIL. The floorplan, power grid and clock tree were then redesigned at
-the causes it showed: each memory pin edge faces a channel of its own, every memory lies under a whole
-pair of M9 straps, the grid has 12,038 stacks instead of about 29,000, the large clock gates are split and
-the tree is built in SLVT from a buffer at the clock pin, the SRAM clocks sit at the early edge, and the
-scan chains follow the clock tree. The second full pass (`full-04`) routed with no violation in 1 h 37 min.
-Sign-off's checks run alone on its routed database pass grid, macros, LVS, setup and hold at every corner
-in both modes, clocks, routing, power and the 3% drop. Still open (`signoff/pending`): 355 pins over the
-data slew limit (the ECO repairs them; its router ran out of memory twice, and it now routes in a session of
-its own, not run yet), one DRC rule from the M8 strap offset
-(fixed in the grid script, not yet rerun), and the clock insertion delay and skew of the routed tree,
-350.8 ps and 87.1 ps, just over 350 and 80. The RTL is frozen at commit 82d7971
-(`doc/plan.rst`, RTL freeze). The runs record (`runs/`) has the figures and causes.
+**Status: not signed off.** The last whole sign-off run (`full-05`, on the routed database before its
+ECO, commit f6908e4, RTL frozen at 82d7971 as in `doc/plan.rst`, RTL freeze) ended in SIGNOFF FAIL with
+24 checks passing, among them LVS, DRC, routing, grid, macros, the 3% drop, equivalence, the bench and
+the gate-level runs on the final netlist. Four misses stand in `signoff/pending`, each with its cause:
+`scan_out[10]` 272.6 ps over its 625 ps output budget at SS in `func` (four ports at SS, one at TT), 139
+pins over the 70 ps data slew limit at SS, 35 clock pins over 45 ps at TT, and the trunk-layer share at
+89.6% against 90%. The ECO on the routed database repairs the first two (its repair ran: every
+`scan_out` port then met its budget, and 258 nets were buffered for slew), but its detailed route did not
+finish (`runs/full-05.rst`), so no repaired layout exists. `make signoff` from a clean checkout was not
+run. The committed views (`views/`: abstract LEF, Liberty at SS, TT and FF) come from the routed
+database before the ECO; sign-off holds them equal to rebuilt ones with `-D variant=base`. The runs record (`runs/`) has the figures and causes.
 
 ## Targets and results
 
@@ -31,27 +29,29 @@ its own, not run yet), one DRC rule from the M8 strap offset
 | Group update after its last tracked decision | at most 384 cycles | 318 | `function-02`, RTL, 82d7971 |
 | Mutants caught, all and control | 85% and 70% | 90% and 85% | `function-02`, 82d7971 |
 | Bench coverage, lines and branches | 90% | 98.7% and 97.2% | sign-off coverage, 720e8c8 |
-| Instances | about 150,000 (corrected at RTL freeze) | 160,783 after synthesis, 188,693 routed | `full-04`, 9ceb825 |
+| Instances | about 150,000 (corrected at RTL freeze) | 160,783 after synthesis, 200,591 routed | `full-05`, f6908e4 |
 | Die area | 56,900 to 57,500 um2 | 57,481 um2, fixed | `place-05` |
 | Utilization at the floorplan | 52% | 52.1% (56.3% after placement) | `place-05` |
 | Core clock at SS, 0.63 V, 100 C, EOL derates | 1.25 ns | WNS -3.1 ps after placement (estimate at the SRAMs) | `place-05` |
 | Core clock at SS after the clock tree | 1.25 ns | WNS +2.3 ps, hold met (placement parasitics) | `full-04`, 4e67a74 |
-| Core clock at SS after the global route repair | 1.25 ns | WNS -10.8 ps, TNS -0.034 ns (global route parasitics) | `full-04`, 9ceb825 |
-| Clock insertion delay | at most 350 ps | 350.8 ps at SS, routed (336.7 ps with placement parasitics) | `full-04`, 9ceb825 |
-| Clock skew over every sink, SRAMs included | at most 80 ps | 87.1 ps at SS, 59.4 ps at FF, routed | `full-04`, 9ceb825 |
-| Hold buffers | below 8% of cell area | 0.9% (3,306; 7.7% in `full-03`), routed | `full-04`, 9ceb825 |
-| SLVT share | at most 25% | 11.0%, routed | `full-04`, 9ceb825 |
-| Utilization | at most 70% | 59.2%, routed | `full-04`, 9ceb825 |
-| Trunk-layer share, wire above the leaves on M6 and M7 | at least 90% | 91.2%, routed | `full-04`, 9ceb825 |
-| Scan shift through all 12 chains | every chain | 12 of 12 on the clock tree netlist with the restitched chains | `full-04`, 4e67a74 |
-| Detailed route | no violation | none, after iteration 7, in 1 h 37 min (peak 47.8 GB) | `full-04`, 9ceb825 |
-| Static IR drop per rail | at most 3% | 1.56% VDD, 2.25% VSS (78.7 mW at TT, SRAMs at 2 mW, an estimate) | `full-04`, 9ceb825 |
-| Setup and hold, sign-off, both modes, SS, TT and FF | no miss | all pass, routed, before the ECO: setup +15.8 ps, hold +3.2 ps (estimates at the SRAMs) | `full-04`, 9ceb825 |
-| Routing rules, opens, shorts | none | none | `full-04`, 9ceb825 |
-| LVS (traced: opens and shorts) and memory supplies | no miss | pass | `full-04`, 9ceb825 |
-| DRC (118 of 589 windows) | no rule beyond a stock block's | one rule, M8.S.1, 268 markers (fixed in the grid script, not rerun) | `full-04`, 9ceb825 |
-| Data slew at SS | at most 70 ps | 355 pins over, worst 220 ps at scan_out[0], before the ECO | `full-04`, 9ceb825 |
-| Whole sign-off run, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; macros, grid, routing, ir, drc, lvs, slack, clocks, electrical fail | `full-03`, 03e4040 |
+| Core clock at SS after the global route repair | 1.25 ns | WNS -295.6 ps at scan_out[10], registers met (global route parasitics) | `full-05`, 2dfefa1 |
+| Clock insertion delay | at most 350 ps | 348.1 ps at SS, routed | `full-05`, f6908e4 |
+| Clock skew over every sink, SRAMs included | at most 80 ps | 63.3 ps at SS, 55.2 ps at FF, routed | `full-05`, f6908e4 |
+| Hold buffers | below 8% of cell area | 1.5% (5,237: 650 scan links, 425 SRAM inputs, 4,162 other), routed | `full-05`, f6908e4 |
+| SLVT share | at most 25% | 11.3%, routed | `full-05`, f6908e4 |
+| Utilization | at most 70% | 60.9%, routed | `full-05`, f6908e4 |
+| Trunk-layer share, wire above the leaves on M6 and M7 | at least 90% | 89.6%, routed (miss; 91.2% in `full-04`) | `full-05`, f6908e4 |
+| Scan shift through all 12 chains | every chain | 12 of 12 on the routed netlist | `full-05`, f6908e4 |
+| Detailed route | no violation | none, after iteration 6, in 1 h 29 min (peak 47.8 GB) | `full-05`, 931fd7a |
+| Static IR drop per rail | at most 3% | 1.66% VDD, 1.80% VSS (79.1 mW at TT, SRAMs at 2 mW, an estimate) | `full-05`, f6908e4 |
+| Setup and hold, sign-off, both modes, SS, TT and FF | no miss | registers: setup +4.9 ps at SS, hold +7.4 ps at FF; scan_out[10] output setup -272.6 ps at SS and -27.4 ps at TT, before the ECO (estimates at the SRAMs) | `full-05`, f6908e4 |
+| Routing rules, opens, shorts | none | none | `full-05`, f6908e4 |
+| LVS (traced: opens and shorts) and memory supplies | no miss | pass | `full-05`, f6908e4 |
+| DRC (118 of 589 windows) | no rule beyond a stock block's | pass: no rule beyond the 18 that stock blocks break (M8.S.1 gone with the strap offset) | `full-05`, f6908e4 |
+| Data slew at SS | at most 70 ps | 139 pins over, worst 183 ps at place135470/A, before the ECO | `full-05`, f6908e4 |
+| Clock slew at TT | at most 45 ps | 35 pins over, worst 111 ps at one tap register's clock pin | `full-05`, f6908e4 |
+| Detection latency on the routed netlist, all 36 gate-level runs | 24 cycles | 24 in every run | `full-05`, f6908e4 |
+| Whole sign-off run, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack, clocks and drc (a stale pending row) fail, electrical open | `full-05`, f6908e4 |
 
 Every figure names its run in `runs/README.rst`, where the commit of each run is recorded.
 
@@ -91,7 +91,7 @@ Results go under `build/`, which you can link to a scratch disk. `make route` an
 router with 14 threads (`ROUTE_THREADS`) and the jemalloc allocator, which gives memory back between
 the router's batches, and add swap on the scratch disk where memory and swap together fall short of
 64 GB (`scripts/route_setup.sh`, which installs the allocator if it is missing). Run the router alone on
-the machine: it peaks at 48 GB and took 1 h 37 min (`full-04`).
+the machine: it peaks at 48 GB and took 1 h 29 min (`full-05`).
 
 ## Documents
 
