@@ -209,8 +209,8 @@ Clock latency
 -------------
 
 Balance your clock tree so that the registers that exchange data with a copy are clocked at the copy's
-mean register arrival. The figures below come from the routed database of ``full-04`` before its ECO,
-the latest that has them, and the release's views will give the final ones. The timing models also
+mean register arrival. The figures below come from the routed database of ``full-05`` before its ECO,
+the database of the committed views, and the release's views will give the final ones. The timing models also
 carry the insertion delay of ``clk`` and ``pclk`` as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs.
 
@@ -223,10 +223,10 @@ carry the insertion delay of ``clk`` and ``pclk`` as ``min_clock_tree_path`` and
      - Printed by
    * - Mean arrival of ``clk`` and ``pclk`` at the registers, as the port budgets count it, at SS, TT
        and FF
-     - ``clk`` 264.0, 213.8 and 186.7 ps; ``pclk`` 73.5, 62.7 and 56.9 ps
+     - ``clk`` 263.7, 214.2 and 187.5 ps; ``pclk`` 70.2, 59.3 and 53.5 ps
      - ``make views``, in ``chukar_ss.latency``, ``chukar_tt.latency`` and ``chukar_ff.latency``
    * - Insertion delay of ``clk`` over every sink, SRAM clock pins included, at SS
-     - 350.8 ps, late and derated (sinks from 263.8 ps)
+     - 348.1 ps, late and derated (registers from 284.8 ps, SRAM clock pins 305.7 to 322.9 ps)
      - ``make report-physical``
 
 Power
@@ -264,23 +264,24 @@ grid over each copy that connects Pad to M9.
 Sign-off allows a static drop of 3% of the supply on each rail. The block was designed to take 1% of it,
 from its M9 pins to its cells, and to leave 2% to your grid, from the supply bumps to the block's M9
 pins. Sign-off measures the block's own drop with the grid fed at its M9 pins, at the power of the
-workload, with each SRAM counted at 2 mW. On the routed database of ``full-04`` the block took more than
-its design share: the average drop is under 0.8 mV, but the worst is 10.9 mV (1.56%) on VDD and 15.7 mV
-(2.25%) on VSS, both at large clock-tree buffers. Until the block's grid is reinforced there, your grid
-has 0.75% of the supply left on VSS.
+workload, with each SRAM counted at 2 mW. On the routed database of ``full-05`` the block took more than
+its design share: the average drop is under 0.9 mV, but the worst is 11.6 mV (1.66%) on VDD, at a
+clock-tree buffer, and 12.6 mV (1.80%) on VSS, at a read register of the magnitude memory, both near
+y = 151 um beside the channel memories. Until the block's grid is reinforced there, your grid has 1.2% of
+the supply left on VSS.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 25 35
 
    * - Figure
-     - Value (``full-04``, routed, before its ECO)
+     - Value (``full-05``, routed, before its ECO)
      - Produced by
    * - Power of one copy on the workload, at TT
-     - 78.7 mW (an estimate: the SRAMs are counted at 2 mW each)
+     - 79.1 mW (an estimate: the SRAMs are counted at 2 mW each)
      - ``make signoff``, the drop analysis
    * - Static drop inside the block, worst and average
-     - VDD 1.56% and 0.11%, VSS 2.25% and 0.11%
+     - VDD 1.66% and 0.12%, VSS 1.80% and 0.12%
      - ``make signoff``, figure ``ir_drop_pct``
 
 Resets
