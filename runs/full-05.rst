@@ -1,5 +1,5 @@
-Third full pass: clock tree and global route with the slew margin and ICGx4 clock gates
-======================================================================================
+Third full pass: slew margin and ICGx4 clock gates, routed and signed off before the ECO
+========================================================================================
 
 Run ``full-05`` rebuilds ``full-04`` from the floorplan (RTL of commit 82d7971) with the M8 strap offset
 midway between rails, the scan_out buffers beside their ports, a 20% slew margin in every
