@@ -299,7 +299,11 @@ Open after this run
 
 - ``scan_out`` output setup and data slew: repaired by the ECO's repair, not routed (above).
 - Clock slew at TT: 35 pins. ``value[31]`` of one tap register sees 111 ps, 15 um from its leaf
-  buffer, whose seven other sinks see 14 to 27 ps; its routed wire was not traced.
+  buffer, whose seven other sinks see 14 to 27 ps. The leaf net's sinks lie within 25 um of each
+  other, but its routed wire carries 24.4 fF (about 140 um at the platform's 0.17 fF/um) in 489
+  segments on M1 to M6 (``report_net`` and the wire's decoded segments, on ``6_final.odb`` with its
+  SPEF): the detailed router detoured it. Why is not yet known, nor whether the other 34 pins are
+  the same.
 - Trunk-layer share 89.6%: 2,083 um of clock wire above the leaves on M2 to M5, not traced to nets.
 - The SRAM clocks at the early edge (the delay buffer change) were not run; the hold buffers stay at
   1.5% of the cell area.
