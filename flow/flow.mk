@@ -57,26 +57,17 @@ eco: finish flow/eco.tcl flow/eco_route.tcl
 	  scripts/route_setup.sh) && \
 	LD_PRELOAD=$$allocator $(ORFS_MAKE) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco
-	rm -f $(ECO_RESULTS)/5_eco_released.odb
 	$(MAKE) --no-print-directory eco-route
 
-# The ECO's detailed route from the repaired database, then the final report and GDS. A session that
-# meets a pin without access point (DRT-1231) releases the nets on that pin's instance into
-# 5_eco_released.odb and stops; the next session starts from there, at most ECO_ROUTE_ATTEMPTS times.
-ECO_ROUTE_ATTEMPTS ?= 4
+# The ECO's detailed route from the repaired database (every net from its guides, flow/eco_route.tcl),
+# then the final report and GDS
 eco-route:
-	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_eco_route.odb
 	allocator=$$(ROUTE_MEMORY_GB=$(ROUTE_MEMORY_GB) ROUTE_SWAP_FILE=$(abspath $(FLOW_WORK_HOME))/../swap/route.swap \
 	  scripts/route_setup.sh) && \
-	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
-	  echo "eco-route: attempt $$attempt"; \
-	  LD_PRELOAD=$$allocator $(ORFS_MAKE) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=eco run \
-	    RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt; \
-	  test -s $(ECO_RESULTS)/6_1_fill.odb && break; \
-	  grep -q '^eco: released:' $(FLOW_WORK_HOME)/logs/asap7/chukar/eco/6_0_eco_route_$$attempt.log || \
-	    { echo "eco-route: attempt $$attempt failed"; exit 1; }; \
-	done; \
-	test -s $(ECO_RESULTS)/6_1_fill.odb || { echo "eco-route: no routed database after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1; }
+	LD_PRELOAD=$$allocator $(ORFS_MAKE) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	test -s $(ECO_RESULTS)/6_1_fill.odb || { echo "eco-route: no routed database"; exit 1; }
 	$(ORFS_MAKE) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # Pictures of a saved database (IMAGE_STAGE, 3_place unless named): the layout, and the estimated

@@ -79,7 +79,7 @@ of the top-level bench on the RTL. Other targets:
 | `make scan-shift-bad` | Runs the scan shift check on damaged copies, each of which must fail |
 | `make signoff-ci` | Runs sign-off's function checks (lock, design, bench) |
 | `make eco` | Repairs slew, setup and hold on the routed database, rebuilds the repeaters of the scan_out ports, and routes the changed nets again (variant `eco`) |
-| `make eco-route` | Runs the ECO's detailed route again from its repaired database, then its final report and GDS; a session that meets a pin without access point (DRT-1231) releases that instance's nets and the next session routes them |
+| `make eco-route` | Runs the ECO's detailed route again from its repaired database (every signal wire destroyed, every net routed from its guides), then its final report and GDS |
 | `make views` | Writes the hand-off views of the ECO's database (`VIEWS_DATABASE` names another) into `build/chukar/views`: GDS, abstract LEF, netlist, SPEF, a Liberty model for each of SS, TT and FF, and the SDC of each mode |
 | `make views-commit` | Copies the abstract LEF and the three Liberty models into `views/`, where sign-off holds them equal to freshly built ones |
 | `make timing-reports` | Writes setup and hold of both modes at SS, TT and FF with the end-of-life grade and the routed parasitics into `build/chukar/reports`, one session each, and a summary |
