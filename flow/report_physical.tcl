@@ -222,6 +222,42 @@ foreach {nets totals} [list $upper_nets upper_wire $leaf_nets leaf_wire] {
   }
 }
 set upper_total [tcl::mathop::+ 0 {*}[dict values $upper_wire]]
+
+# Name the nets above the leaves that put the most wire below the trunk layers
+set below_trunk {}
+set below_only 0
+foreach net $upper_nets {
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  set layers {}
+  wire_by_layer $net layers
+  set low 0
+  set high 0
+  dict for {layer length} $layers {
+    if {$layer in {M6 M7}} {
+      incr high $length
+    } else {
+      incr low $length
+    }
+  }
+  if {$low > 0} {
+    lappend below_trunk [list $low $high [llength [$net getITerms]] [$net getName]]
+    if {$high == 0} {
+      incr below_only
+    }
+  }
+}
+if {[llength $below_trunk]} {
+  set low_sum [tcl::mathop::+ 0 {*}[lmap item $below_trunk {lindex $item 0}]]
+  puts [format "Nets above the leaves with wire below M6: %d of %d, %.1f um; %d of them have no wire on M6 or M7" \
+    [llength $below_trunk] [llength $upper_nets] [expr {double($low_sum) / $micron}] $below_only]
+  puts [format "  %10s %10s %5s  %s" "below M6" "M6, M7" pins net]
+  foreach item [lrange [lsort -integer -decreasing -index 0 $below_trunk] 0 9] {
+    lassign $item low high pins name
+    puts [format "  %10.1f %10.1f %5d  %s" [expr {double($low) / $micron}] [expr {double($high) / $micron}] $pins $name]
+  }
+}
 set leaf_total [tcl::mathop::+ 0 {*}[dict values $leaf_wire]]
 if {$upper_total + $leaf_total > 0} {
   puts "Clock wire length by layer (um):"
