@@ -14,6 +14,11 @@ load_design 5_eco_in.odb 5_eco_in.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
+# The repairs may use only the cells that the flow's own repairs use. Without this the first ECO of
+# full-05 buffered long wires with HB1xp67 hold cells (slew 0.2 ns at SS), which left register setup at
+# -260.5 ps and 443 pins over the slew limit at sign-off after its route.
+set_dont_use $::env(DONT_USE_CELLS)
+
 proc eco_log {text} {
   puts "eco: $text"
   flush stdout
