@@ -260,14 +260,14 @@ gates, OCV and uncertainty. WNS and TNS are setup figures of the ``func`` mode o
      - 0 (router); sign-off's DRC passes
      - 26,395
      - ``full-05.rst``
-   * - full-05 (ECO)
-     - e4a15b8, a1df2e8
-     - ECO repair done (WNS +0.2 ps, scan_out met); its detailed route stopped unfinished
+   * - full-05 (first ECO)
+     - e4a15b8, routed with c5f1566
+     - ECO repair (no cell list), detailed route from the guides (no cap), fill, GDS, own scripts, sign-off stopped in its routing check
+     - 200,933
+     - -260.5 (registers, through ``HB1xp67`` wire buffers); scan_out met
+     - -8.028
+     - +10.0 (FF)
      -
-     - +0.2 (ECO's own extraction)
-     -
-     - +10.0 (with margin)
-     -
-     -
-     -
+     - 0 (router); sign-off's DRC passes
+     - 26,428
      - ``full-05.rst``

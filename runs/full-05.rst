@@ -171,21 +171,58 @@ the routed wires, extracted with the platform's OpenRCX rules. Its own lines:
    * - To route again
      - 641 new, resized or moved cells; 1,328 nets
 
-The ECO's detailed route did not finish:
+The ECO's detailed route first kept the wires of the nets that the ECO left alone:
 
 - The first session stopped after 13 minutes, at 20% of iteration 0, with ``[ERROR DRT-1231] Pin
-  u_update_engine.g_word\[15\].value\[0\]$_DFF_P_/SE does not have access point``. The net on that
-  pin had kept its wires.
-- A second router call in the same session, after the wires of the five nets on that flop were
-  destroyed, counted 1,988,472 violations at 30% of iteration 0. It was stopped.
-- The ECO route now runs one session per attempt (commit a1df2e8). The release of those five nets was
-  written into ``5_eco_released.odb`` by a one-off session that ran the same release on the pin that
-  the first session reported. A fresh session from there counted 1,988,472 violations at 30% and
-  3,170,606 at 60% of iteration 0, at 38 GB, and was stopped so that sign-off could run on the routed
-  database in the time left. The cause of the count is not found: the same database routed clean
-  before the ECO, and no metal fill is added after the route (the fill step only copies the database).
+  u_update_engine.g_word\[15\].value\[0\]$_DFF_P_/SE does not have access point``.
+- After the wires of the five nets on that flop were destroyed, a second call in the same session, and
+  a fresh session from the saved database (commit a1df2e8), each counted 1,988,472 violations at 30% of
+  iteration 0 (3,170,606 at 60%), where the full detailed route had 8,763. Both were stopped.
 
-Sign-off therefore ran on the routed database before the ECO (``-D variant=base``), below.
+Cause: the router reads every net's guide (1,824,651 from the repaired database; 1,824,089 in the full
+route) and assigns tracks to all of them (845,997 vertical wires, 845,389 in the full route), so its
+first iteration routes every net again whether or not it kept its wires, and each kept wire stands in
+the way of the nets routed around it. Sign-off therefore first ran on the routed database before the
+ECO (``-D variant=base``, below).
+
+Fix (commit c5f1566): ``flow/eco_route.tcl`` destroys every signal wire (199,391 nets) and routes all nets
+from their guides, the untouched nets keeping the guides of the flow's global route. The router ran
+alone with 14 threads and the jemalloc allocator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Time
+     - Peak (router's report)
+   * - 0
+     - 45,199 (full route: 44,880)
+     - 24 min 18 s
+     - 47.8 GB
+   * - 1
+     - 4,983
+     - 34 min 0 s
+     - 47.8 GB
+   * - 2
+     - 2,992
+     - 20 min 57 s
+     - 47.8 GB
+   * - 3
+     - 73
+     - 10 min 20 s
+     - 47.8 GB
+   * - 4, 5, 6 (guide tiles)
+     - 12, 6, 6
+     - 2 min 4 s
+     - 47.8 GB
+   * - 7 (stubborn tiles)
+     - 0
+     - 1 min 9 s
+     - 47.8 GB
+
+In all 1 h 33 min; wire 1,037,390 um. Sampled every 30 s, the process held at most 46.5 GiB with 4.3 GB
+of swap in use. Antenna check: no violation. Fill, the final report and GDS followed.
 
 Sign-off on the routed database before the ECO
 ----------------------------------------------
@@ -293,6 +330,124 @@ Project scripts on the routed database
 Clock wire by layer (um), above the leaves and at them: M2 214 and 11,585; M3 558 and 18,404; M4 720
 and 9,626; M5 592 and 2,248; M6 10,161 and 484; M7 7,745 and 61. ``make scan-shift`` on the routed
 netlist: 12 of 12 chains pass.
+
+Sign-off on the first ECO's routed database
+-------------------------------------------
+
+``signoff run signoff/chukar.toml --record -j 12`` on the ECO's database (commit c5f1566) was stopped
+after 58 minutes, in its routing check, to give the router of the second ECO (below) the machine's
+memory; it recorded nothing. Every other check had ended:
+
+- Pass: lock, size, design, structure, bench, coverage, equivalence, mutants, gate-level runs (18 of 18
+  items), LVS, DRC, RTL, placement, crossings, grid, power, parasitics, corners, IR drop, macros,
+  constrained, exceptions, SDC. ``rebuilt`` compared the committed views with views built from the
+  database before the ECO, so it says nothing about this one.
+- Slack: every ``scan_out`` port met its budget (the output setup pending row had nothing left under
+  it), but register setup at SS fell to -260.5 ps (179 endpoints, -8.028 ns in all), worst from
+  ``lane_bcast_sample[3]`` to ``u_lane[3].u_detect.partial_ii_low[19]``, through
+  ``wire158049`` and ``wire158048``, two ``HB1xp67`` hold cells that the ECO's slew repair had placed on
+  a long wire (slew 0.18 and 0.20 ns). Hold met: +10.0 ps at FF.
+- Data slew: 443 pins over 70 ps at SS, 162 at TT, 68 at FF (worst 0.1997 ns at ``wire158047/A``).
+- Clock slew at TT: 31 pins over 45 ps, worst 110.4 ps at the same tap register as before the ECO.
+
+Cause: ``eco.tcl`` never called ``set_dont_use``, so the ECO's repairs used cells that the flow keeps out
+(225 ``HB1xp67`` in its netlist, none in the flow's). The repair also timed its new nets without
+parasitics (``EST-0027``, wire load models), which is why it saw +0.2 ps. Commit 96ad733 applies the
+flow's ``DONT_USE_CELLS`` in the ECO.
+
+``make report-physical`` on that database: insertion delay 347.8 ps and skew 63.6 ps at SS (55.8 ps at
+FF), trunk-layer share 89.7% (17,914 of 19,979 um), hold buffers 1.6% (5,426), SLVT 11.3%, utilization
+61.0%. ``make scan-shift``: 12 of 12 chains pass.
+
+Trunk-layer share and clock slew: cause
+---------------------------------------
+
+``make report-physical`` now names the nets above the leaves with wire below M6 (commit 4e7680c). On
+the first ECO's database all 857 have some (the escapes from the buffers' M1 pins), and 163 have none
+on M6 or M7. The worst are the root nets of the update engine's tap entry clocks, for example
+``clknet_0_u_update_engine.g_tap[2].g_layer[2].entry_clk``: five pins over 32 um, 49.5 um of wire on
+M2 to M5 and none on the trunk layers. Its guides from the global route lie on M4 and M5 only. The
+global route log of ``full-05`` shows why these nets left the trunk layers: while removing overflow
+it disabled the non-default rule of 19 clock nets, all of them tap entry clocks of the update engine
+(``[WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: ...entry_clk``), and routed others
+of the same family on M4 and M5. The overflow that the global route
+reported at its 25th congestion iteration (``congestion-25.rpt``, 28 entries) lies between x = 133 and
+141 um and y = 86 and 94 um, with up to 207 of 18 to 21 horizontal tracks used in one cell of the grid,
+and its sources are these entry clocks: the tap entries' clock gates and the root buffers of their
+trees stand together there, so their trunk wires all start in a few cells of the grid. The worst
+clock slew pin (``g_tap[7].g_layer[2].value[31]``, 110 ps at TT) sits on a leaf net
+(``clknet_2_2__leaf_...g_tap[7].g_layer[2].entry_clk``) of the tree of
+``u_update_engine.g_tap[7].g_layer[2].entry_clk``, one of the 19. The ECO keeps the global route's
+guides, so the fix belongs to the flow before the global route: spreading those clock gates and root
+buffers (not run).
+
+.. figure:: full-05-grt-congestion.png
+
+   Routing congestion of the ``full-05`` global route database (``make place-image
+   IMAGE_STAGE=5_1_grt``): the densest spots lie below the channel memories' pin corners and in a band
+   from there to the middle of the die, which holds the tap entry clock gates at x = 133 to 141 um,
+   y = 86 to 94 um.
+
+Second ECO
+----------
+
+``make eco`` with commit 96ad733 (same input database, repairs held to the flow's cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Before the repair
+     - setup WNS -271.0 ps, TNS -534.9 ps; hold WNS +4.1 ps (as in the first ECO)
+   * - ``scan_out`` repeaters
+     - 203 removed, 34 ``BUFx8`` placed
+   * - Slew repair
+     - 310 violations; 380 buffers in 285 nets, 35 cells resized
+   * - Setup repair
+     - 8 endpoints, WNS -46.6 to +0.04 ps (25 cells resized, 30 pin swaps)
+   * - Hold repair
+     - 203 endpoints, 188 hold buffers, hold WNS +10.0 ps with the margin
+   * - To route again
+     - 657 new, resized or moved cells; 1,210 nets (every net routed from its guides)
+
+Its detailed route from the guides (router alone, 14 threads, jemalloc) ended with no violation after
+iteration 6, in 1 h 39 min at a reported peak of 47.8 GB: iteration 0 left 44,997 violations (26 min),
+1 left 4,894 (37 min), 2 left 3,115 (21 min), 3 left 68 (11 min), 4 and 5 left 3 (2 min), and the
+stubborn-tile iteration 6 left none (1 min). Wire 1,037,368 um. Fill, the final report and GDS followed.
+The netlist holds no ``HB1xp67``.
+
+``make report-physical`` on the second ECO's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second ECO
+     - Target
+   * - ``clk`` insertion delay at SS
+     - 348.4 ps
+     - at most 350 ps
+   * - ``clk`` skew over every sink, SS and FF
+     - 63.4 and 55.2 ps (registers and SRAMs, 285.0 to 348.4 ps at SS)
+     - at most 80 ps
+   * - Trunk-layer share
+     - 89.6% (17,927 of 20,002 um above the leaves; 161 of 857 nets above the leaves have no wire on
+       M6 or M7)
+     - at least 90%
+   * - Hold buffers
+     - 1.6% (5,425: scan links 699, SRAM inputs 425, other 4,301)
+     - below 8%
+   * - SLVT share
+     - 11.3%
+     - at most 25%
+   * - Utilization
+     - 61.0%
+     - at most 70%
+
+Clock wire by layer (um), above the leaves and at them: M2 213 and 11,644; M3 557 and 18,397; M4 733
+and 9,580; M5 573 and 2,258; M6 10,161 and 484; M7 7,766 and 61. ``make scan-shift`` on its netlist:
+12 of 12 chains pass.
 
 Open after this run
 -------------------

@@ -6,7 +6,7 @@ beams with a fixed 24-cycle latency, tracks the 16 x 4 channel of each of the 11
 decisions between DMRS estimates, and rebuilds every group's MMSE filter each symbol. The block is closed
 flat on ASAP7 at 800 MHz at the end-of-life grade, with eight SRAM macros.
 
-![Routed layout of full-05: the four 64x256 memories on the north edge face east into channels of their own, and the weight memories on the south edge face west into their lanes' bays (make place-image IMAGE_STAGE=6_final)](doc/layout.png)
+![Routed layout of full-05 after its second ECO: the four 64x256 memories on the north edge face east into channels of their own, and the weight memories on the south edge face west into their lanes' bays (make place-image IMAGE_STAGE=6_final on the ECO database)](doc/layout.png)
 
 **Status: not signed off.** The last whole sign-off run (`full-05`, on the routed database before its
 ECO, commit f6908e4, RTL frozen at 82d7971 as in `doc/plan.rst`, RTL freeze) ended in SIGNOFF FAIL with
