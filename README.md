@@ -8,17 +8,20 @@ flat on ASAP7 at 800 MHz at the end-of-life grade, with eight SRAM macros.
 
 ![Routed layout of full-05 after its second ECO: the four 64x256 memories on the north edge face east into channels of their own, and the weight memories on the south edge face west into their lanes' bays (make place-image IMAGE_STAGE=6_final on the ECO database)](doc/layout.png)
 
-**Status: not signed off.** The last whole sign-off run (`full-05`, on the routed database before its
-ECO, commit f6908e4, RTL frozen at 82d7971 as in `doc/plan.rst`, RTL freeze) ended in SIGNOFF FAIL with
-24 checks passing, among them LVS, DRC, routing, grid, macros, the 3% drop, equivalence, the bench and
-the gate-level runs on the final netlist. Four misses stand in `signoff/pending`, each with its cause:
-`scan_out[10]` 272.6 ps over its 625 ps output budget at SS in `func` (four ports at SS, one at TT), 139
-pins over the 70 ps data slew limit at SS, 35 clock pins over 45 ps at TT, and the trunk-layer share at
-89.6% against 90%. The ECO on the routed database repairs the first two (its repair ran: every
-`scan_out` port then met its budget, and 258 nets were buffered for slew), but its detailed route did not
-finish (`runs/full-05.rst`), so no repaired layout exists. `make signoff` from a clean checkout was not
-run. The committed views (`views/`: abstract LEF, Liberty at SS, TT and FF) come from the routed
-database before the ECO; sign-off holds them equal to rebuilt ones with `-D variant=base`. The runs record (`runs/`) has the figures and causes.
+**Status: not signed off.** The last whole sign-off run (`full-05` after its second ECO on the routed
+database, commit 9511871, RTL frozen at 82d7971 as in `doc/plan.rst`, RTL freeze) had failed its slack
+check and left electrical and clocks open when it was stopped in its routing check, unrecorded
+(`runs/signoff.csv` still holds the run on the database before the ECO). LVS, DRC, grid, macros, the 3%
+drop, equivalence, the bench, coverage, mutants and all gate-level runs on the final netlist passed, and every `scan_out` port now meets its budget. Four misses stand in
+`signoff/pending`, each with its cause: register setup at SS -65.7 ps (27 endpoints, through the ECO's
+slew-repair buffers, which its setup repair timed without parasitics), 58 pins over the 70 ps slew
+limit at SS (the worst on clock pins), 36 clock pins over 45 ps at TT (worst 111 ps), and the trunk-layer
+share at 89.6% against 90%. The last two, and the worst slew pins, trace to global route overflow at the
+update engine's tap entry clock gates, which moved those clock trunks off M6 and M7; the fix needs a new
+global route and was not run. `make signoff` from a clean checkout was not run (the global route stage
+alone takes over 2 hours, and the ECO's detailed route 1 h 39 min). The committed views (`views/`:
+abstract LEF, Liberty at SS, TT and FF) come from the second ECO's database, and sign-off holds them
+equal to rebuilt ones. The runs record (`runs/`, `runs/full-05.rst`) has the figures and causes.
 
 ## Targets and results
 
@@ -29,29 +32,29 @@ database before the ECO; sign-off holds them equal to rebuilt ones with `-D vari
 | Group update after its last tracked decision | at most 384 cycles | 318 | `function-02`, RTL, 82d7971 |
 | Mutants caught, all and control | 85% and 70% | 90% and 85% | `function-02`, 82d7971 |
 | Bench coverage, lines and branches | 90% | 98.7% and 97.2% | sign-off coverage, 720e8c8 |
-| Instances | about 150,000 (corrected at RTL freeze) | 160,783 after synthesis, 200,591 routed | `full-05`, f6908e4 |
+| Instances | about 150,000 (corrected at RTL freeze) | 160,783 after synthesis, 200,990 routed after the ECO (taps and fill left out) | `full-05` second ECO, 9511871 |
 | Die area | 56,900 to 57,500 um2 | 57,481 um2, fixed | `place-05` |
 | Utilization at the floorplan | 52% | 52.1% (56.3% after placement) | `place-05` |
 | Core clock at SS, 0.63 V, 100 C, EOL derates | 1.25 ns | WNS -3.1 ps after placement (estimate at the SRAMs) | `place-05` |
 | Core clock at SS after the clock tree | 1.25 ns | WNS +2.3 ps, hold met (placement parasitics) | `full-04`, 4e67a74 |
 | Core clock at SS after the global route repair | 1.25 ns | WNS -295.6 ps at scan_out[10], registers met (global route parasitics) | `full-05`, 2dfefa1 |
-| Clock insertion delay | at most 350 ps | 348.1 ps at SS, routed | `full-05`, f6908e4 |
-| Clock skew over every sink, SRAMs included | at most 80 ps | 63.3 ps at SS, 55.2 ps at FF, routed | `full-05`, f6908e4 |
-| Hold buffers | below 8% of cell area | 1.5% (5,237: 650 scan links, 425 SRAM inputs, 4,162 other), routed | `full-05`, f6908e4 |
-| SLVT share | at most 25% | 11.3%, routed | `full-05`, f6908e4 |
-| Utilization | at most 70% | 60.9%, routed | `full-05`, f6908e4 |
-| Trunk-layer share, wire above the leaves on M6 and M7 | at least 90% | 89.6%, routed (miss; 91.2% in `full-04`) | `full-05`, f6908e4 |
-| Scan shift through all 12 chains | every chain | 12 of 12 on the routed netlist | `full-05`, f6908e4 |
-| Detailed route | no violation | none, after iteration 6, in 1 h 29 min (peak 47.8 GB) | `full-05`, 931fd7a |
-| Static IR drop per rail | at most 3% | 1.66% VDD, 1.80% VSS (79.1 mW at TT, SRAMs at 2 mW, an estimate) | `full-05`, f6908e4 |
-| Setup and hold, sign-off, both modes, SS, TT and FF | no miss | registers: setup +4.9 ps at SS, hold +7.4 ps at FF; scan_out[10] output setup -272.6 ps at SS and -27.4 ps at TT, before the ECO (estimates at the SRAMs) | `full-05`, f6908e4 |
-| Routing rules, opens, shorts | none | none | `full-05`, f6908e4 |
-| LVS (traced: opens and shorts) and memory supplies | no miss | pass | `full-05`, f6908e4 |
-| DRC (118 of 589 windows) | no rule beyond a stock block's | pass: no rule beyond the 18 that stock blocks break (M8.S.1 gone with the strap offset) | `full-05`, f6908e4 |
-| Data slew at SS | at most 70 ps | 139 pins over, worst 183 ps at place135470/A, before the ECO | `full-05`, f6908e4 |
-| Clock slew at TT | at most 45 ps | 35 pins over, worst 111 ps at one tap register's clock pin | `full-05`, f6908e4 |
-| Detection latency on the routed netlist, all 36 gate-level runs | 24 cycles | 24 in every run | `full-05`, f6908e4 |
-| Whole sign-off run, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack, clocks and drc (a stale pending row) fail, electrical open | `full-05`, f6908e4 |
+| Clock insertion delay | at most 350 ps | 348.4 ps at SS, routed | `full-05` second ECO, 9511871 |
+| Clock skew over every sink, SRAMs included | at most 80 ps | 63.4 ps at SS, 55.2 ps at FF, routed | `full-05` second ECO, 9511871 |
+| Hold buffers | below 8% of cell area | 1.6% (5,425: 699 scan links, 425 SRAM inputs, 4,301 other), routed | `full-05` second ECO, 9511871 |
+| SLVT share | at most 25% | 11.3%, routed | `full-05` second ECO, 9511871 |
+| Utilization | at most 70% | 61.0%, routed | `full-05` second ECO, 9511871 |
+| Trunk-layer share, wire above the leaves on M6 and M7 | at least 90% | 89.6%, routed (miss: tap entry clock trunks on M4 and M5 around a global route overflow; 91.2% in `full-04`) | `full-05` second ECO, 9511871 |
+| Scan shift through all 12 chains | every chain | 12 of 12 on the routed netlist | `full-05` second ECO, 9511871 |
+| Detailed route | no violation | none, after iteration 6, in 1 h 29 min (peak 47.8 GB); the ECO's route from the guides: none after iteration 6, 1 h 39 min (peak 47.8 GB) | `full-05`, 931fd7a; second ECO, 96ad733 |
+| Static IR drop per rail | at most 3% | 1.65% VDD, 1.80% VSS (SRAMs at 2 mW, an estimate) | `full-05` second ECO, 9511871 |
+| Setup and hold, sign-off, both modes, SS, TT and FF | no miss | registers: setup -65.7 ps at SS (27 endpoints, through the ECO's slew buffers; +4.9 ps before the ECO), hold +8.5 ps at FF; every scan_out port meets its budget (estimates at the SRAMs) | `full-05` second ECO, 9511871 |
+| Routing rules, opens, shorts | none | none before the ECO; not finished on the ECO database | `full-05`, f6908e4 |
+| LVS (traced: opens and shorts) and memory supplies | no miss | pass | `full-05` second ECO, 9511871 |
+| DRC (118 of 589 windows) | no rule beyond a stock block's | pass | `full-05` second ECO, 9511871 |
+| Data slew at SS | at most 70 ps | 58 pins over (139 before the ECO), worst 113.4 ps at a tap register's clock pin | `full-05` second ECO, 9511871 |
+| Clock slew at TT | at most 45 ps | 36 pins over, worst 111 ps at a tap register's clock pin (a tap entry clock tree off the trunk layers) | `full-05` second ECO, 9511871 |
+| Detection latency on the routed netlist, all 36 gate-level runs | 24 cycles | 24 in every run (update 318, interval 8) | `full-05` second ECO, 9511871 |
+| Whole sign-off run, both modes, every corner | SIGNOFF PASS | not reached: slack fails (register setup), electrical and clocks open (slew); LVS, DRC, grid, macros, IR, bench, equivalence and the gate-level runs pass; stopped in the routing check, unrecorded | `full-05` second ECO, 9511871 |
 
 Every figure names its run in `runs/README.rst`, where the commit of each run is recorded.
 
