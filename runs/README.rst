@@ -273,7 +273,7 @@ gates, OCV and uncertainty. WNS and TNS are setup figures of the ``func`` mode o
      - ``full-05.rst``
    * - full-05 (second ECO)
      - 96ad733, routed with c5f1566; sign-off at 9511871
-     - ECO repair (flow's cell list), detailed route from the guides (no cap), fill, GDS, views, own scripts, whole sign-off run stopped in its routing check (unrecorded)
+     - ECO repair (flow's cell list), detailed route from the guides (no cap), fill, GDS, views, own scripts, whole sign-off run (recorded)
      - 200,990
      - -65.7 (registers, through the ECO's slew buffers); scan_out met
      - -0.588

@@ -453,13 +453,15 @@ Sign-off on the second ECO's database
 -------------------------------------
 
 ``signoff run signoff/chukar.toml --record -j 12`` (commit 9511871, the views rebuilt from this
-database; pending list of commit 96ad733) was still in its routing check after 67 minutes, when the session's time ran out, so it was stopped
-and recorded nothing (``runs/signoff.csv`` keeps the run before the ECO). The checks that had ended:
+database; pending list of commit 96ad733) took 71 minutes and ended (recorded in ``runs/signoff.csv``)::
+
+   SIGNOFF FAIL chukar (not signed off): 26 passed; failed: slack; open: clocks, electrical;
+   not applicable: frozen, antenna, levels, faults, record
+
 
 - Pass: lock, rebuilt, size, design, structure, bench, coverage, placement, equivalence, mutants,
   gate-level runs, RTL, crossings, grid, parasitics, corners, power, macros, LVS, DRC, IR drop (1.65%
-  on VDD, 1.80% on VSS, estimates with each SRAM at 2 mW), constrained, exceptions, SDC. Routing: not
-  finished.
+  on VDD, 1.80% on VSS, estimates with each SRAM at 2 mW), constrained, exceptions, SDC, routing, goals.
 - Slack: every ``scan_out`` port meets its budget (the output setup pending row had nothing left under
   it and is removed). Register setup at SS -65.7 ps (27 of 43,268 endpoints, -0.588 ns in all), worst
   ``lane_bcast_sample[13]`` to ``u_lane[3].u_detect.partial_iq_low[18]``, through the ECO's slew buffers

@@ -9,10 +9,10 @@ flat on ASAP7 at 800 MHz at the end-of-life grade, with eight SRAM macros.
 ![Routed layout of full-05 after its second ECO: the four 64x256 memories on the north edge face east into channels of their own, and the weight memories on the south edge face west into their lanes' bays (make place-image IMAGE_STAGE=6_final on the ECO database)](doc/layout.png)
 
 **Status: not signed off.** The last whole sign-off run (`full-05` after its second ECO on the routed
-database, commit 9511871, RTL frozen at 82d7971 as in `doc/plan.rst`, RTL freeze) had failed its slack
-check and left electrical and clocks open when it was stopped in its routing check, unrecorded
-(`runs/signoff.csv` still holds the run on the database before the ECO). LVS, DRC, grid, macros, the 3%
-drop, equivalence, the bench, coverage, mutants and all gate-level runs on the final netlist passed, and every `scan_out` port now meets its budget. Four misses stand in
+database, commit 9511871, RTL frozen at 82d7971 as in `doc/plan.rst`, RTL freeze) ended in SIGNOFF FAIL
+with 26 checks passing (recorded in `runs/signoff.csv`): slack fails, electrical and clocks stay open.
+LVS, DRC, routing, grid, macros, the 3% drop, equivalence, the bench, coverage, mutants and all
+gate-level runs on the final netlist pass, and every `scan_out` port now meets its budget. Four misses stand in
 `signoff/pending`, each with its cause: register setup at SS -65.7 ps (27 endpoints, through the ECO's
 slew-repair buffers, which its setup repair timed without parasitics), 58 pins over the 70 ps slew
 limit at SS (the worst on clock pins), 36 clock pins over 45 ps at TT (worst 111 ps), and the trunk-layer
@@ -48,13 +48,13 @@ equal to rebuilt ones. The runs record (`runs/`, `runs/full-05.rst`) has the fig
 | Detailed route | no violation | none, after iteration 6, in 1 h 29 min (peak 47.8 GB); the ECO's route from the guides: none after iteration 6, 1 h 39 min (peak 47.8 GB) | `full-05`, 931fd7a; second ECO, 96ad733 |
 | Static IR drop per rail | at most 3% | 1.65% VDD, 1.80% VSS (SRAMs at 2 mW, an estimate) | `full-05` second ECO, 9511871 |
 | Setup and hold, sign-off, both modes, SS, TT and FF | no miss | registers: setup -65.7 ps at SS (27 endpoints, through the ECO's slew buffers; +4.9 ps before the ECO), hold +8.5 ps at FF; every scan_out port meets its budget (estimates at the SRAMs) | `full-05` second ECO, 9511871 |
-| Routing rules, opens, shorts | none | none before the ECO; not finished on the ECO database | `full-05`, f6908e4 |
+| Routing rules, opens, shorts | none | none | `full-05` second ECO, 9511871 |
 | LVS (traced: opens and shorts) and memory supplies | no miss | pass | `full-05` second ECO, 9511871 |
 | DRC (118 of 589 windows) | no rule beyond a stock block's | pass | `full-05` second ECO, 9511871 |
 | Data slew at SS | at most 70 ps | 58 pins over (139 before the ECO), worst 113.4 ps at a tap register's clock pin | `full-05` second ECO, 9511871 |
 | Clock slew at TT | at most 45 ps | 36 pins over, worst 111 ps at a tap register's clock pin (a tap entry clock tree off the trunk layers) | `full-05` second ECO, 9511871 |
 | Detection latency on the routed netlist, all 36 gate-level runs | 24 cycles | 24 in every run (update 318, interval 8) | `full-05` second ECO, 9511871 |
-| Whole sign-off run, both modes, every corner | SIGNOFF PASS | not reached: slack fails (register setup), electrical and clocks open (slew); LVS, DRC, grid, macros, IR, bench, equivalence and the gate-level runs pass; stopped in the routing check, unrecorded | `full-05` second ECO, 9511871 |
+| Whole sign-off run, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; slack fails (register setup), electrical and clocks open (slew) | `full-05` second ECO, 9511871 |
 
 Every figure names its run in `runs/README.rst`, where the commit of each run is recorded.
 
