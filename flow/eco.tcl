@@ -24,32 +24,51 @@ proc eco_log {text} {
   flush stdout
 }
 
-# Parasitics of the routed wires
+# The technology LEF gives the cuts no resistance, so the extraction counted every via at zero ohm.
+# Give each cut the resistance that the layer parasitics file sets for it (kilo-ohm there), as the
+# sign-off extraction does.
+proc eco_via_resistances {files} {
+  set values [dict create]
+  foreach file $files {
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohm]} {
+        dict set values $layer [expr {$kohm * 1000.0}]
+      }
+    }
+    close $channel
+  }
+  if {[dict size $values] == 0} {
+    error "eco: no via resistance in $files"
+  }
+  dict for {layer ohms} $values {
+    set cut [[ord::get_db_tech] findLayer $layer]
+    if {$cut eq "NULL"} {
+      error "eco: no layer $layer"
+    }
+    $cut setResistance $ohms
+  }
+  return $values
+}
+
+# Parasitics of the routed wires, read after the cell changes below
 if {[info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) ne ""} {
-  foreach {corner file} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)] {
+  set eco_spef [dict create slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)]
+  dict for {corner file} $eco_spef {
     if {![file exists $file]} {
       error "eco: no SPEF file $file for corner $corner"
     }
-    eco_log "reading $file for corner $corner"
-    read_spef -corner $corner $file
   }
 } else {
   eco_log "extracting the routed wires with $::env(RCX_RULES)"
+  eco_log "via resistances (ohm): [eco_via_resistances [list $::env(PLATFORM_DIR)/setRC.tcl \
+    $::env(LAYER_PARASITICS_FILE)]]"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/5_eco_in.spef
-
-  # Read the extraction into each corner, as sign-off does
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_in.spef
-  }
+  # The same extraction for each corner, as sign-off does
+  set eco_spef [dict create slow $::env(RESULTS_DIR)/5_eco_in.spef fast $::env(RESULTS_DIR)/5_eco_in.spef]
 }
-
-eco_log "before the repair"
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
 
 # Remember each instance's master and place, so that the nets of every new, resized or moved cell can
 # lose their wires afterwards
@@ -81,11 +100,78 @@ lassign [scan_out_repeaters $scan_out_ports $scan_out_spacing BUFx8_ASAP7_75t_SL
            eco_scan_out] removed placed
 eco_log "scan_out: removed $removed repeaters, placed $placed"
 
-# Repair slew, capacitance and fanout against the SDC's limits first, then setup, then hold. The margins
-# follow the flow's own (config.mk).
+# A buffer beside the pclk port. The port's wire ran 72 um to the root buffer of pclk's tree, which
+# left 91 ps of slew at the port and 93 ps at the root buffer's input at SS in full-05 (limit 70 ps);
+# clk has such a port buffer from the clock tree stage. The buffer adds the same delay to every pclk
+# sink, and pclk's port timing has 0.5 ns of room.
+set pclk_port [$block findBTerm pclk]
+set pclk_root [$block findInst clkbuf_0_pclk]
+if {$pclk_port eq "NULL" || $pclk_root eq "NULL" || [[$pclk_root findITerm A] getNet] ne [$pclk_port getNet]} {
+  error "eco: pclk does not drive clkbuf_0_pclk directly"
+}
+set pin_box [[lindex [$pclk_port getBPins] 0] getBBox]
+set pclk_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] pclk_port_buffer]
+set pclk_net [odb::dbNet_create $block pclk_port_net]
+$pclk_net setSigType CLOCK
+[$pclk_root findITerm A] disconnect
+[$pclk_root findITerm A] connect $pclk_net
+[$pclk_buffer findITerm A] connect [$pclk_port getNet]
+[$pclk_buffer findITerm Y] connect $pclk_net
+$pclk_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2 * [$block getDbUnitsPerMicron]}]
+$pclk_buffer setPlacementStatus PLACED
+eco_log "pclk: port buffer placed at [$pclk_buffer getLocation]"
+
+# Parasitics. Every net that a repair creates or changes loses its extracted parasitics; with nothing
+# behind the extraction the timer fell back to wire load models for them (EST-0027), so that the second
+# ECO of full-05 saw setup at +0.04 ps where sign-off on its routed result found -65.7 ps through its new
+# slew-repair buffers, and 58 pins stayed over the slew limit. So every net is first estimated from its
+# placement, then the extraction replaces the estimate on each routed net, and each net that a repair
+# changes is estimated again from its new pins. The cell changes above come first, since the estimator
+# refuses to repair with changes made after its estimate (EST-0104). Their new nets keep the estimate;
+# the few nets that they shortened keep their old, longer extracted wire.
+estimate_parasitics -placement
+dict for {corner file} $eco_spef {
+  eco_log "reading $file for corner $corner"
+  read_spef -corner $corner $file
+}
+
+# Two nets that no repair touches, reported before and after the repairs: their parasitics must stay
+# the extracted ones
+set eco_probe_nets {}
+foreach name {clknet_0_clock_port_net_regs clknet_0_pclk} {
+  if {[get_nets -quiet $name] ne ""} {
+    lappend eco_probe_nets $name
+  }
+}
+foreach name $eco_probe_nets {
+  report_net -digits 4 $name
+}
+
+eco_log "before the repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Repair slew, capacitance and fanout against the SDC's limits first, then setup, then hold. The slew
+# and hold margins follow the flow's own (config.mk). Setup keeps ECO_SETUP_MARGIN ps (10 unless set):
+# the repair times each new net from its placement estimate, not from the wire that the route will give
+# it, and sign-off times the routed result with its own extraction.
+if {![info exists ::env(ECO_SETUP_MARGIN)] || $::env(ECO_SETUP_MARGIN) eq ""} {
+  set ::env(ECO_SETUP_MARGIN) 10
+}
 repair_design -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 10000
+
+eco_log "after the repair"
+foreach name $eco_probe_nets {
+  report_net -digits 4 $name
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
 
 # Legalize only what the repair added or resized: every other cell stays where it was routed
 set locked {}
