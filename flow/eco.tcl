@@ -219,6 +219,10 @@ eco_log "$changed new, resized or moved cells; [dict size $touched] nets to rout
 
 global_route -end_incremental
 
+# Every net the detailed route is to route needs a guide (flow/eco_guides.tcl)
+source flow/eco_guides.tcl
+eco_guide_unguided_nets $block
+
 # Save the repaired database with its guides. The detailed route runs in a session of its own
 # (flow/eco_route.tcl): with the extraction and the timer still loaded it was stopped for want of memory
 # at 43 GB in its first iteration (full-04).
