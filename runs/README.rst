@@ -282,3 +282,14 @@ gates, OCV and uncertainty. WNS and TNS are setup figures of the ``func`` mode o
      - 0 (router); sign-off's DRC passes
      - 26,433
      - ``full-05.rst``
+   * - full-05 (third ECO)
+     - 8a4c9af, guides fixed and routed with 0515cf6; views 466ff92
+     - ECO repair (vias with resistance, estimates behind the extraction, pclk port buffer), detailed route from the guides (no cap), fill, GDS, views, own scripts, whole sign-off run (recorded), timing reports, drop maps
+     - 201,016
+     - +7.0 (registers); scan_out met
+     - 0
+     - +8.9 (FF)
+     -
+     - 0 (router); sign-off's DRC passes
+     - 26,442
+     - ``full-05.rst``

@@ -267,7 +267,8 @@ commit 931fd7a) took 45 minutes and ended::
      - not run
      - pass
 
-The drop maps of ``make ir-map`` are ``full-05-ir-vdd.png`` and ``full-05-ir-vss.png``; the worst pins
+The drop maps of ``make ir-map`` (redrawn from the third ECO's sign-off run, below, with the same worst
+pins and figures) are ``full-05-ir-vdd.png`` and ``full-05-ir-vss.png``; the worst pins
 are ``clkbuf_6_22_0_clock_port_net_regs`` (VDD, 11.6 mV) and ``u_mag_ram.rdata[187]`` (VSS, 12.6 mV),
 both near the channel memories at y = 151 um.
 
@@ -476,8 +477,8 @@ database; pending list of commit 96ad733) took 71 minutes and ended (recorded in
   detect_latency_cycles 24`` in all 36, ``FIGURE update_latency_cycles 318`` in all 36, and ``FIGURE
   subcarrier_interval_cycles 8`` in the four ``workload`` runs.
 
-Open after this run
--------------------
+Open after the second ECO
+-------------------------
 
 - Register setup at SS: -65.7 ps after the second ECO (27 endpoints), on the broadcast paths from
   ``lane_bcast_sample`` into the lanes' detectors, through the ECO's new slew-repair buffers. The ECO's
@@ -491,3 +492,159 @@ Open after this run
   1.6% of the cell area.
 - ``make signoff`` from a clean checkout was not run: the global route stage alone takes over 2 hours and
   the ECO's detailed route 1 h 39 min.
+
+Third ECO: the ECO's own view of timing
+---------------------------------------
+
+Two causes kept the second ECO from seeing what sign-off then found:
+
+- Its extraction counted every via at zero ohm. The technology LEF gives the cuts no resistance, and
+  sign-off's extraction sets them before it extracts. ``flow/eco.tcl`` now gives each cut the resistance
+  that the layer parasitics file sets for it (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7,
+  6.3 on V8).
+- Its repairs timed every net they created or changed with wire load models (``EST-0027``), since
+  nothing stood behind the extraction. Every net is now estimated from placement first, the extraction
+  is read over the estimate, and each net that a repair changes is estimated again from its pins. The
+  estimator refuses a repair after cell changes made since its estimate (``EST-0104``, seen once), so the
+  scan_out repeaters and the new pclk port buffer are placed before it.
+
+A buffer now stands beside the pclk port: its 72 um wire to the root buffer of pclk's tree left 91 ps
+of slew at the port and 93 ps at the root buffer's input. The repairs keep a setup margin of 10 ps,
+since a new net is timed from its placement estimate until it is routed.
+
+``make eco`` (commit 8a4c9af, on the same routed database as the first two ECOs), its own lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Before the repair (after the ``scan_out`` repeaters and the pclk buffer)
+     - setup WNS +4.9 ps (sign-off gave this database +4.9 ps; the second ECO saw -271.0 ps before
+       its ``scan_out`` change), hold WNS +3.5 ps, 139 pins over the slew limit (sign-off: 139)
+   * - ``scan_out`` repeaters
+     - 203 removed, 34 ``BUFx8`` placed
+   * - Slew repair
+     - 312 violations; 386 buffers in 282 nets, 35 cells resized
+   * - Setup repair
+     - 28 endpoints under the margin, WNS -58.3 ps after the slew repair (the second ECO had seen
+       -46.6 ps on 8 endpoints), ended at +9.3 ps: 5 buffers removed, 22 inserted, 75 cells resized
+       (20 larger, 55 to a faster threshold voltage), 42 pin swaps
+   * - Hold repair
+     - 207 endpoints, 190 hold buffers, hold WNS +10.0 ps
+   * - After the repair
+     - no data pin over the slew limit; the 26 left are clock pins (tap entry leaves, the trunk nets
+       into the leaf buffers, and the pclk port, whose old 72 um wire the estimate still held)
+   * - To route again
+     - 710 new, resized or moved cells; 1,309 nets (every net routed from its guides)
+
+The two nets that no repair touches (``clknet_0_clock_port_net_regs`` and ``clknet_0_pclk``) kept their
+extracted wire capacitance through the repairs (19.45 fF and 10.67 fF before and after).
+
+The first detailed route of this repair ended with no violation after iteration 7, in 1 h 24 min, but
+one net unrouted: ``net157822`` (8 um, from the new slew buffer ``wire157827`` to ``place108855``) had
+no global route guide, so the router, which routes from guides, never saw it. Both pins had an access
+point; touching the net for another incremental global route gave it no guide either. Commit 0515cf6
+(``flow/eco_guides.tcl``) makes the ECO look for nets without guides after its global route, route them
+again, and give any still left guides of their own over their pins' bounding box (M1 at the pins, M2
+and M3 over the box), failing if one remains. The repaired database of this run got the same procedure
+in a session of its own (``net157822``: M2 and M3 over x = 224.01 to 232.56 um, y = 91.20 to 92.34 um),
+and its detailed route ran again.
+
+Its second detailed route from the guides (router alone, 14 threads, jemalloc) ended with no violation
+after iteration 6, in 1 h 26 min at a reported peak of 47.8 GB: iteration 0 left 45,480 violations
+(22 min), 1 left 4,899 (33 min), 2 left 2,988 (18 min), 3 left 83 (8 min), 4 and 5 left 9 (1 min),
+and the stubborn-tile iteration 6 left none (4 min). Wire 1,037,425 um; no antenna violation; every net
+routed. Fill, the final report and GDS followed.
+
+``make report-physical PHYSICAL_RESULTS=build/chukar/results/asap7/chukar/eco`` on the third ECO's
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third ECO
+     - Target
+   * - ``clk`` insertion delay at SS
+     - 346.8 ps
+     - at most 350 ps
+   * - ``clk`` skew over every sink, SS and FF
+     - 62.5 and 54.0 ps (registers 284.3 to 346.8 ps at SS, SRAMs 305.2 to 323.6 ps)
+     - at most 80 ps
+   * - ``pclk`` at SS and FF
+     - registers 111.7 to 123.1 ps at SS; skew 10.7 ps at FF (the new port buffer adds its delay)
+     - 
+   * - Trunk-layer share
+     - 89.6% (17,920 of 20,007 um above the leaves; 163 of 858 nets above the leaves have no wire on
+       M6 or M7)
+     - at least 90%
+   * - Hold buffers
+     - 1.6% (5,427: scan links 699, SRAM inputs 425, other 4,303)
+     - below 8%
+   * - SLVT share
+     - 11.3%
+     - at most 25%
+   * - Utilization
+     - 61.0%
+     - at most 70%
+
+Clock wire by layer (um), above the leaves and at them: M2 213 and 11,604; M3 554 and 18,391; M4 723
+and 9,605; M5 597 and 2,261; M6 10,171 and 485; M7 7,749 and 62. ``make scan-shift`` on its netlist:
+12 of 12 chains pass. The layout picture ``doc/layout.png`` is redrawn from this database (``make
+place-image IMAGE_STAGE=6_final`` with ``FLOW_RESULTS`` naming the ECO's results).
+
+Sign-off on the third ECO's database
+------------------------------------
+
+``make views`` and ``make views-commit`` rebuilt the committed views from this database (commit
+466ff92). ``signoff run signoff/chukar.toml --record -j 12`` (commit 0515cf6 with those views; pending
+list of the second ECO) took 65 minutes and ended (recorded in ``runs/signoff.csv``)::
+
+   SIGNOFF FAIL chukar (not signed off): 26 passed; failed: slack; open: clocks, electrical;
+   not applicable: frozen, antenna, levels, faults, record
+
+- Slack: all 36 timing items pass, in both modes at SS, TT and FF. Register setup at SS +7.0 ps
+  (``lane_bcast_sample[16]`` to ``u_lane[3].u_detect.partial_qq_low[18]``; -65.7 ps after the second
+  ECO), +323.1 ps at TT, +398.8 ps at FF; hold +32.5 ps at SS, +17.5 ps at TT, +8.9 ps at FF; the
+  slowest ``scan_out`` port (``scan_out[7]``) has 292 ps at SS. The one failing item is the pending row
+  for register setup, which now has nothing under it; the row is removed from ``signoff/pending``
+  after this run. ``make timing-reports`` on the same database and the views' extraction gave the same
+  worst figures (func at SS: setup +7.0 ps, hold +32.5 ps; at FF hold +8.9 ps; no failing endpoint in
+  either mode at any corner).
+- Slew: 25 pins over 70 ps at SS, 22 at TT, 24 at FF (58, 26 and 28 after the second ECO), all of
+  them clock pins: 8 tap register clock pins on leaf nets of the update engine's tap entry clocks
+  (worst 107.9 ps at ``u_update_engine.g_tap[7].g_layer[2].value[31]``) and 17 leaf buffer inputs on
+  the trunk nets ``clknet_6_16_0_clock_port_net_regs``, ``clknet_6_21_0_clock_port_net_regs`` and
+  ``clknet_3_3_0_clock_port_net`` (70.5 to 85.9 ps). Each of those trunk nets drives 12 or 13 leaf
+  buffers over 60 to 100 um of minimum-width wire on M6 and M7; the tree stage's non-default rule,
+  which 637 of the 801 nets above the leaves carry, doubles the spacing only (M6 and M7: 32 nm wide,
+  64 nm apart), so it would not lower their resistance. ``clkbuf_0_pclk/A`` and the ``pclk`` port left
+  the list with the port buffer. No data pin is over the limit.
+- Clock slew at TT: 36 of 20,877 clock pins over 45 ps, worst 105.69 ps at the same tap register
+  (111.25 ps after the second ECO). All 36 lie on 13 leaf nets of the tap entry clocks
+  (``clknet_2_*__leaf_u_update_engine.g_tap[k].g_layer[l].entry_clk``), whose clock gates and root
+  buffers stand together where the global route overflowed. The other clock checks pass (14 of 16).
+- Pass: lock, rebuilt, size, design, structure, bench, coverage, placement, equivalence, mutants,
+  gate-level runs, RTL, crossings, grid, parasitics, corners, power, macros, LVS, DRC, IR drop (1.65%
+  on VDD at ``clkbuf_6_22_0_clock_port_net_regs``, 1.80% on VSS at ``u_mag_ram.rdata[187]``; estimates
+  with each SRAM at 2 mW), constrained, exceptions, SDC, routing (0 opens in 201,016 signal nets, 0
+  shorts, 0 rule violations), goals. Power 79.2 mW; wire 1,037,400 um.
+- The gate-level runs on the final netlist (9 tests, 4 seeds each) printed ``FIGURE
+  detect_latency_cycles 24`` in all 36, ``FIGURE update_latency_cycles 318`` in all 36, and ``FIGURE
+  subcarrier_interval_cycles 8`` in the four ``workload`` runs (the same in the 36 runs on the
+  synthesized netlist).
+
+Open after the third ECO
+------------------------
+
+- Slew at SS (25 clock pins) and clock slew at TT (36 pins): the tap entry clock leaves around the
+  global route overflow, and three trunk nets with 12 to 13 leaf buffers each. The fixes belong before
+  the ECO: spreading the tap entry clock gates and their root buffers before the global route, and
+  smaller trunk clusters (or shorter buffer spacing) in the tree stage. Neither was run; both need a
+  run from placement.
+- Trunk-layer share 89.6%: the tap entry clock trunks on M4 and M5 around the same overflow.
+- The SRAM clocks at the early edge (the delay buffer change) were not run; the hold buffers stay at
+  1.6% of the cell area.
+- ``make signoff`` from a clean checkout was not run: the global route stage alone takes over 2 hours
+  and the ECO's detailed route 1 h 26 min.
