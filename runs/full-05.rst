@@ -609,7 +609,9 @@ list of the second ECO) took 65 minutes and ended (recorded in ``runs/signoff.cs
   ECO), +323.1 ps at TT, +398.8 ps at FF; hold +32.5 ps at SS, +17.5 ps at TT, +8.9 ps at FF; the
   slowest ``scan_out`` port (``scan_out[7]``) has 292 ps at SS. The one failing item is the pending row
   for register setup, which now has nothing under it; the row is removed from ``signoff/pending``
-  after this run. ``make timing-reports`` on the same database and the views' extraction gave the same
+  after this run. With the new pending list, ``signoff run signoff/chukar.toml --only slack --out
+  /var/cache/chukar/so-slack -j 6`` (21 minutes, not recorded) ended ``PASS slack 36 of 36 items
+  passed`` (SIGNOFF PARTIAL, since the other checks were left out). ``make timing-reports`` on the same database and the views' extraction gave the same
   worst figures (func at SS: setup +7.0 ps, hold +32.5 ps; at FF hold +8.9 ps; no failing endpoint in
   either mode at any corner).
 - Slew: 25 pins over 70 ps at SS, 22 at TT, 24 at FF (58, 26 and 28 after the second ECO), all of
