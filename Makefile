@@ -5,7 +5,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 CONFIG := signoff/chukar.toml
 
-.PHONY: all model cases test test-model fourstate bench unit lint signoff signoff-ci early clean \
+.PHONY: all model cases test test-model test-flow fourstate bench unit lint signoff signoff-ci early clean \
         scan-shift scan-shift-bad
 
 all: test
@@ -28,12 +28,16 @@ unit:
 lint:
 	bash scripts/lint.sh
 
-# the project's test command
 # four-state reset check in Icarus
 fourstate:
 	bash tests/fourstate/run.sh
 
-test: lint test-model fourstate bench
+# the guide connectivity test of the ECO's trunk-layer step, on made-up guides
+test-flow:
+	openroad -no_init -exit tests/flow/trunk_guides_test.tcl
+
+# the project's test command
+test: lint test-model test-flow fourstate bench
 
 # scan shift through every chain of the final netlist, and the same check on damaged copies
 scan-shift:

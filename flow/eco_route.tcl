@@ -10,7 +10,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # So every signal wire is destroyed here and the nets are routed from their guides: the untouched nets
 # keep the guides of the flow's global route, and the nets that the ECO changed have the guides of its
 # incremental global route.
-load_design 5_eco_repaired.odb 5_eco_repaired.sdc
+# ECO_ROUTE_INPUT names the repaired database: 5_eco_repaired (flow/eco.tcl) unless set, or
+# 6_2_fix_repaired (flow/eco_fix.tcl)
+if {![info exists ::env(ECO_ROUTE_INPUT)] || $::env(ECO_ROUTE_INPUT) eq ""} {
+  set ::env(ECO_ROUTE_INPUT) 5_eco_repaired
+}
+puts "eco: routing $::env(ECO_ROUTE_INPUT).odb"
+load_design $::env(ECO_ROUTE_INPUT).odb $::env(ECO_ROUTE_INPUT).sdc
 set block [ord::get_db_block]
 
 # A repair that changed no net leaves every net routed: nothing to route again
@@ -27,19 +33,19 @@ if {[design_is_routed]} {
   puts "eco: destroyed the wires of $destroyed nets; routing every net from its guides"
 
   # Detailed routing with the flow's own arguments (no iteration cap)
-  set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
+  set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_ROUTE_INPUT)_drc.rpt -verbose 1 -drc_report_iter_step 5]
   if {[env_var_exists_and_non_empty DB_PROCESS_NODE]} {
     lappend route_args -db_process_node $::env(DB_PROCESS_NODE)
   }
   detailed_route {*}$route_args
   # Saved before antenna repair and fill, so that a later stop needs no second route
-  orfs_write_db $::env(RESULTS_DIR)/5_eco_route.odb
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_ROUTE_INPUT)_route.odb
   if {[check_antennas]} {
     repair_antennas
     detailed_route {*}$route_args
   }
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_ROUTE_INPUT)_antennas.log
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }

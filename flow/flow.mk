@@ -12,7 +12,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/flow.m
             DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
 .PHONY: synth floorplan place cts grt route finish place-report check-floorplan place-image \
-        report-physical eco eco-route eco-vt
+        report-physical eco eco-route eco-vt eco-fix
 
 # Run the flow up to a stage
 synth floorplan place cts grt:
@@ -49,7 +49,7 @@ report-physical: $(PHYSICAL_RESULTS)/$(PHYSICAL_STAGE).odb
 # ECO_SPEF_FAST may name sign-off's extraction.
 ECO_RESULTS = $(FLOW_WORK_HOME)/results/asap7/chukar/eco
 eco: finish flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_guides.tcl flow/scan_out_repeaters.tcl \
-     flow/clock_split.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl
+     flow/clock_split.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_fix.tcl flow/eco_trunk_guides.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
@@ -59,15 +59,18 @@ eco: finish flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_guides
 	LD_PRELOAD=$$allocator $(ORFS_MAKE) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	$(MAKE) --no-print-directory eco-route
+	$(MAKE) --no-print-directory eco-fix
 
-# The ECO's detailed route from the repaired database (every net from its guides, flow/eco_route.tcl),
-# then the final report and GDS
+# The ECO's detailed route from a repaired database (every net from its guides, flow/eco_route.tcl):
+# ECO_ROUTE_INPUT is 5_eco_repaired after flow/eco.tcl, 6_2_fix_repaired after flow/eco_fix.tcl. Then
+# the threshold-voltage step, the final report and GDS.
+ECO_ROUTE_INPUT ?= 5_eco_repaired
 eco-route:
-	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_eco_route.odb
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/$(ECO_ROUTE_INPUT)_route.odb
 	allocator=$$(ROUTE_MEMORY_GB=$(ROUTE_MEMORY_GB) ROUTE_SWAP_FILE=$(abspath $(FLOW_WORK_HOME))/../swap/route.swap \
 	  scripts/route_setup.sh) && \
-	LD_PRELOAD=$$allocator $(ORFS_MAKE) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=eco run \
-	  RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	ECO_ROUTE_INPUT=$(ECO_ROUTE_INPUT) LD_PRELOAD=$$allocator $(ORFS_MAKE) NUM_CORES=$(ROUTE_THREADS) \
+	  FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_$(ECO_ROUTE_INPUT)_route
 	test -s $(ECO_RESULTS)/6_1_fill.odb || { echo "eco-route: no routed database"; exit 1; }
 	$(MAKE) --no-print-directory eco-vt
 
@@ -80,6 +83,19 @@ eco-vt: flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_extract.tcl
 	  RUN_LOG_NAME_STEM=6_0_eco_vt
 	$(ORFS_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_vt_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_vt_apply
 	$(ORFS_MAKE) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+# Second ECO pass on the routed ECO database (flow/eco_fix.tcl): the misses that the first pass's route
+# left, timed on its routed wires, and the clock nets above the leaves moved to the trunk layers; then
+# its detailed route, the threshold-voltage step, the final report and GDS
+eco-fix: flow/eco_fix.tcl flow/eco_trunk_guides.tcl flow/eco_extract.tcl flow/clock_split.tcl flow/eco_guides.tcl
+	test -s $(ECO_RESULTS)/6_final.odb || { echo "eco-fix: no routed ECO database"; exit 1; }
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_2_fix_in.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_2_fix_in.sdc
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_2_fix_repaired.odb
+	$(ORFS_MAKE) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_fix.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_fix
+	test -s $(ECO_RESULTS)/6_2_fix_repaired.odb || { echo "eco-fix: no repaired database"; exit 1; }
+	$(MAKE) --no-print-directory eco-route ECO_ROUTE_INPUT=6_2_fix_repaired
 
 # Pictures of a saved database (IMAGE_STAGE, 3_place unless named): the layout, and the estimated
 # congestion, each also reduced to 900 pixels wide for the documents
