@@ -305,8 +305,8 @@ gates, OCV and uncertainty. WNS and TNS are setup figures of the ``func`` mode o
      - 26,546
      - ``full-05.rst``
    * - full-05 (fourth ECO, threshold-voltage step)
-     - 1754559
-     - 73 cells to SLVT on the routed database, final report, GDS, views (unchanged), partial sign-off run (slack, DRC, LVS and routing pass, electrical open; not recorded), timing reports
+     - 1754559; sign-off 68e3882
+     - 73 cells to SLVT on the routed database, final report, GDS, views (unchanged), partial sign-off run (not recorded), timing reports, whole sign-off run (recorded: SIGNOFF OPEN, 28 checks pass, electrical open on its pending row), drop maps
      - 202,295
      - +6.9
      - 0

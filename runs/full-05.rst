@@ -267,8 +267,9 @@ commit 931fd7a) took 45 minutes and ended::
      - not run
      - pass
 
-The drop maps of ``make ir-map`` (redrawn from the third ECO's sign-off run, below, with the same worst
-pins and figures) are ``full-05-ir-vdd.png`` and ``full-05-ir-vss.png``; the worst pins
+The drop maps of ``make ir-map`` (now redrawn from the recorded sign-off run of the fourth ECO's
+threshold-voltage step, below, with the same worst pins) are ``full-05-ir-vdd.png`` and
+``full-05-ir-vss.png``; in this run the worst pins
 are ``clkbuf_6_22_0_clock_port_net_regs`` (VDD, 11.6 mV) and ``u_mag_ram.rdata[187]`` (VSS, 12.6 mV),
 both near the channel memories at y = 151 um.
 
@@ -896,6 +897,35 @@ electrical`` with the other checks left out.
 hold +32.4 ps; hold +1.9 ps at FF; no failing endpoint in either mode at any corner. ``make
 report-physical``: SLVT share 11.3% (22,811 cells); every other figure as after the fourth ECO.
 
+A whole recorded run followed (``signoff run signoff/chukar.toml --record -j 12`` at commit 68e3882 on
+the same database, 65 minutes): ``SIGNOFF OPEN chukar (not signed off): 28 passed; open: electrical``.
+Electrical fails only on its pending row (17 pins over 70 ps at SS, 3 at TT and 3 at FF, the same pins as
+in the partial run). Every other check passes, with the figures of the partial run for slack and these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Register setup at SS, TT and FF
+     - +6.9, +318.8 and +394.3 ps
+   * - Slowest ``scan_out`` port at SS
+     - +275.4 ps
+   * - Hold at SS, TT and FF
+     - +32.4, +17.1 and +1.9 ps
+   * - Clock pins at TT
+     - none over 45 ps, worst 35.6 ps (``u_update_engine.g_tap[6].g_layer[0].value[2]``)
+   * - Port skew of ``clk`` at SS
+     - 17.7 ps (at most 62.5 ps)
+   * - IR drop, VDD and VSS (SRAMs at 2 mW, estimates)
+     - 1.56% at ``clkbuf_6_22_0_clock_port_net_regs`` and 1.83% at ``u_mag_ram.rdata[187]``
+   * - Power at TT, workload run
+     - 79.17 mW
+   * - Gate-level runs
+     - 18 of 18 items, ``detect_latency_cycles`` 24, spread 0
+
+``make ir-map`` redrew ``full-05-ir-vdd.png`` and ``full-05-ir-vss.png`` from this run.
+
 Open after the fourth ECO
 -------------------------
 
@@ -907,8 +937,8 @@ Open after the fourth ECO
   takes about three hours.
 - Trunk-layer share 89.6% against 90%: the tap entry clock trunks on M4 and M5 around the global
   route's overflow. This needs a new global route, with those clock gates and root buffers spread.
-- The last whole recorded sign-off run is the fourth ECO's, before the threshold-voltage step. The
-  step's database passed slack, DRC, LVS and routing in a partial run only.
+- The whole recorded sign-off run of the threshold-voltage step's database (commit 68e3882) ended
+  SIGNOFF OPEN: electrical (slew) is the only check that fails.
 - ``make signoff`` from a clean checkout was not run: the global route stage alone takes over 2 hours,
   and the ECO's detailed route 1 h 36 min.
 - The SRAM clocks at the early edge (the delay buffer change) were not run.

@@ -11,8 +11,8 @@ chukar,exceptions,14
 chukar,hold_slack_ns,0.001925
 chukar,max_delays_ns,1.25
 chukar,period_ns,1.25
-chukar,power_mw,79.163
-chukar,setup_slack_ns,-0.024444
+chukar,power_mw,79.1705
+chukar,setup_slack_ns,0.006902
 chukar,synth_cells,160775
 chukar,timed_endpoints,86804
 chukar,wire_length_um,1.0404e+06

@@ -9,23 +9,22 @@ flat on ASAP7 at 800 MHz at the end-of-life grade, with eight SRAM macros.
 ![Routed layout of full-05 after its fourth ECO: the four 64x256 memories on the north edge face east into channels of their own, and the weight memories on the south edge face west into their lanes' bays (make place-image IMAGE_STAGE=6_final on the ECO database)](doc/layout.png)
 
 **Status: not signed off.** The last whole sign-off run (`full-05` after its fourth ECO on the routed
-database, commit 984554a, RTL frozen at 82d7971 as in `doc/plan.rst`, RTL freeze) ended in SIGNOFF FAIL
-with 27 checks passing (recorded in `runs/signoff.csv`). The ECO now splits slow clock nets by copying
-their drivers, and the clock check passes (worst clock pin 35.6 ps at TT against 45 ps; 36 pins over
-before); insertion delay fell to 324.5 ps and skew to 49.2 ps. Register setup at SS missed by 24.4 ps on
-10 endpoints, launched below a trunk net that the ECO had timed without the wire to its two new copies;
-hold passes (+1.9 ps at FF). LVS, DRC, routing, grid, macros, the 3% drop, equivalence, the bench,
-coverage, mutants and all gate-level runs on the final netlist pass. A threshold-voltage step after the
-ECO's route (`make eco-vt`: 73 cells to SLVT, no wire changed) takes its own view of that setup miss from
--24.4 to +6.9 ps, and a partial sign-off run on its database (not recorded) passed slack (36 of 36
-items: register setup +6.9 ps at SS, hold +1.9 ps at FF), DRC, LVS and routing. Two misses stand in `signoff/pending`, each with its cause: 18 pins over the
-70 ps slew limit at SS (the leaf buffer inputs of one trunk net and data nets that the ECO's route
-detoured), and the trunk-layer share at 89.6% against 90% (tap entry clock trunks on M4 and M5 around a
-global route overflow; needs a new global route). `make signoff` from a clean checkout was not run (the
-global route stage alone takes over 2 hours, and the ECO's detailed route 1 h 36 min). The committed
-views (`views/`: abstract LEF, Liberty at SS, TT and FF) come from the fourth ECO's database, and
-sign-off holds them equal to rebuilt ones. The runs record (`runs/`, `runs/full-05.rst`) has the figures
-and causes.
+database and the threshold-voltage step, sign-off at commit 68e3882, RTL frozen at 82d7971 as in
+`doc/plan.rst`, RTL freeze) ended in SIGNOFF OPEN with 28 checks passing (recorded in `runs/signoff.csv`):
+the only check that fails is electrical, on its pending row. Slack passes in both modes at SS, TT and FF
+(register setup +6.9 ps at SS, hold +1.9 ps at FF); clocks (worst clock pin 35.6 ps at TT against 45 ps),
+LVS, DRC, routing, grid, macros, the 3% drop (1.56% VDD, 1.83% VSS), equivalence, the bench, coverage,
+mutants and all gate-level runs on the final netlist pass. The ECO splits slow clock nets by copying their
+drivers (insertion delay 324.5 ps, skew 49.2 ps), and the threshold-voltage step after its route
+(`make eco-vt`: 73 cells to SLVT, no wire changed) took register setup at SS from -24.4 to +6.9 ps. Two
+misses stand in `signoff/pending`, each with its cause: 17 pins over the 70 ps slew limit at SS (the leaf
+buffer inputs of one trunk net and data nets that the ECO's route detoured), and the trunk-layer share at
+89.6% against 90% (tap entry clock trunks on M4 and M5 around a global route overflow). `make eco` now
+ends with a second pass for these (`make eco-fix`); its result is not yet signed off. `make signoff` from
+a clean checkout was not run (the global route stage alone takes over 2 hours, and each of the ECO's
+detailed routes about 1 h 40 min). The committed views (`views/`: abstract LEF, Liberty at SS, TT and FF)
+come from the fourth ECO's database, and sign-off holds them equal to rebuilt ones. The runs record
+(`runs/`, `runs/full-05.rst`) has the figures and causes.
 
 ## Targets and results
 
@@ -50,15 +49,15 @@ and causes.
 | Trunk-layer share, wire above the leaves on M6 and M7 | at least 90% | 89.6%, routed (miss: tap entry clock trunks on M4 and M5 around a global route overflow; 91.2% in `full-04`) | `full-05` fourth ECO, aa7024f |
 | Scan shift through all 12 chains | every chain | 12 of 12 on the routed netlist | `full-05` fourth ECO, aa7024f |
 | Detailed route | no violation | none, after iteration 6, in 1 h 29 min (peak 47.8 GB); the ECO's route from the guides: none after iteration 7, 1 h 36 min (peak 47.8 GB) | `full-05`, 931fd7a; fourth ECO, aa7024f |
-| Static IR drop per rail | at most 3% | 1.56% VDD, 1.83% VSS (SRAMs at 2 mW, an estimate) | `full-05` fourth ECO, sign-off 984554a |
-| Setup and hold, sign-off, both modes, SS, TT and FF | no miss | register setup -24.4 ps at SS on 10 endpoints (+302.7 ps at TT, +394.3 ps at FF), hold +1.9 ps at FF, every scan_out port met (275 ps at SS); after the threshold-voltage step (73 cells to SLVT): every item passes, register setup +6.9 ps at SS, hold +1.9 ps at FF (partial sign-off run, not recorded; `make timing-reports` agrees) | `full-05` fourth ECO, sign-off 984554a |
-| Routing rules, opens, shorts | none | none | `full-05` fourth ECO, sign-off 984554a |
-| LVS (traced: opens and shorts) and memory supplies | no miss | pass | `full-05` fourth ECO, sign-off 984554a |
-| DRC (118 of 589 windows) | no rule beyond a stock block's | pass | `full-05` fourth ECO, sign-off 984554a |
-| Data slew at SS | at most 70 ps | 18 pins over (3 at TT and FF; 17 at SS after the threshold-voltage step), worst 102.1 ps at `wire158021/A`, a data net that the ECO's route took 90 um around a 26 um box, and up to 75.7 ps at the leaf buffer inputs of `clknet_3_2_0_clock_port_net_regs` (25 clock pins over after the third ECO) | `full-05` fourth ECO, sign-off 984554a |
-| Clock slew at TT | at most 45 ps | none over, worst 35.6 ps (36 pins over, up to 105.7 ps, before the clock net split) | `full-05` fourth ECO, aa7024f, sign-off 984554a |
-| Detection latency on the routed netlist, all 36 gate-level runs | 24 cycles | 24 in every run (update 318, interval 8) | `full-05` fourth ECO, sign-off 984554a |
-| Whole sign-off run, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; slack failed (register setup at SS), electrical open (slew); clocks now pass | `full-05` fourth ECO, sign-off 984554a |
+| Static IR drop per rail | at most 3% | 1.56% VDD, 1.83% VSS (SRAMs at 2 mW, an estimate) | `full-05` fourth ECO with its threshold-voltage step, sign-off 68e3882 |
+| Setup and hold, sign-off, both modes, SS, TT and FF | no miss | every item passes: register setup +6.9 ps at SS (+318.8 ps at TT, +394.3 ps at FF), hold +1.9 ps at FF, every scan_out port met (275.4 ps at SS); before the threshold-voltage step (73 cells to SLVT) register setup at SS missed by 24.4 ps on 10 endpoints | `full-05` fourth ECO with its threshold-voltage step, sign-off 68e3882 (before the step: 984554a) |
+| Routing rules, opens, shorts | none | none | `full-05` fourth ECO with its threshold-voltage step, sign-off 68e3882 |
+| LVS (traced: opens and shorts) and memory supplies | no miss | pass | `full-05` fourth ECO with its threshold-voltage step, sign-off 68e3882 |
+| DRC (118 of 589 windows) | no rule beyond a stock block's | pass | `full-05` fourth ECO with its threshold-voltage step, sign-off 68e3882 |
+| Data slew at SS | at most 70 ps | 17 pins over (3 at TT and FF; 18 before the threshold-voltage step), worst 102.1 ps at `wire158021/A`, a data net that the ECO's route took 90 um around a 26 um box, and up to 75.7 ps at the leaf buffer inputs of `clknet_3_2_0_clock_port_net_regs` (25 clock pins over after the third ECO) | `full-05` fourth ECO with its threshold-voltage step, sign-off 68e3882 |
+| Clock slew at TT | at most 45 ps | none over, worst 35.6 ps (36 pins over, up to 105.7 ps, before the clock net split) | `full-05` fourth ECO with its threshold-voltage step, sign-off 68e3882 |
+| Detection latency on the routed netlist, all 36 gate-level runs | 24 cycles | 24 in every run (update 318, interval 8) | `full-05` fourth ECO with its threshold-voltage step, sign-off 68e3882 |
+| Whole sign-off run, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; only electrical fails, on its pending row (slew); SIGNOFF FAIL before the threshold-voltage step (27 pass, slack failed) | `full-05` fourth ECO with its threshold-voltage step, sign-off 68e3882 |
 
 Every figure names its run in `runs/README.rst`, where the commit of each run is recorded.
 
