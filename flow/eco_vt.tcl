@@ -120,6 +120,11 @@ if {[eco_vt_worst max] < 0} {
   eco_vt_log "setup still misses after the swaps"
 }
 
+# Slew, capacitance and fanout on the routed wires, for the record: the swaps change no wire, and the
+# first ECO pass's route left 17 pins over the slew limit that its own timing had not seen
+eco_vt_log "pins over the slew, capacitance and fanout limits on the routed wires:"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
 # The list of swaps, for flow/eco_vt_apply.tcl
 set channel [open $::env(RESULTS_DIR)/6_1_fill_vt.swaps w]
 foreach swap $swaps {
