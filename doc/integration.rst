@@ -209,9 +209,9 @@ Clock latency
 -------------
 
 Balance your clock tree so that the registers that exchange data with a copy are clocked at the copy's
-mean register arrival. The figures below come from the routed database of ``full-05`` after its fourth ECO,
-the database of the committed views; the release's views will give the final ones. The timing models also
-carry the insertion delay of ``clk`` and ``pclk`` as ``min_clock_tree_path`` and
+mean register arrival. The figures below come from the routed database of ``full-05`` after its second
+ECO pass, the database of the committed views; the release's views will give the final ones. The timing
+models also carry the insertion delay of ``clk`` and ``pclk`` as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs.
 
 .. list-table::
@@ -223,11 +223,11 @@ carry the insertion delay of ``clk`` and ``pclk`` as ``min_clock_tree_path`` and
      - Printed by
    * - Mean arrival of ``clk`` and ``pclk`` at the registers, as the port budgets count it, at SS, TT
        and FF
-     - ``clk`` 262.7, 213.4 and 186.9 ps; ``pclk`` 93.3, 77.1 and 68.6 ps (a port buffer beside ``pclk``
+     - ``clk`` 262.2, 213.1 and 186.6 ps; ``pclk`` 93.5, 77.4 and 68.9 ps (a port buffer beside ``pclk``
        since the third ECO)
      - ``make views``, in ``chukar_ss.latency``, ``chukar_tt.latency`` and ``chukar_ff.latency``
    * - Insertion delay of ``clk`` over every sink, SRAM clock pins included, at SS
-     - 324.5 ps, late and derated (registers from 275.3 ps, SRAM clock pins 306.4 to 320.7 ps)
+     - 324.5 ps, late and derated (registers from 275.7 ps, SRAM clock pins 303.5 to 321.7 ps)
      - ``make report-physical``
 
 Power

@@ -315,3 +315,14 @@ gates, OCV and uncertainty. WNS and TNS are setup figures of the ``func`` mode o
      - sign-off's DRC passes
      - 26,546
      - ``full-05.rst``
+   * - full-05 (second ECO pass)
+     - 68e3882; views and sign-off 99993e7
+     - second pass on the routed ECO database (1 clock net split, 116 nets buffered or resized, 149 hold buffers, 20 clock nets' guides moved to M6 and M7), detailed route from the guides (0 violations after iteration 6, 1 h 32 min, 47.8 GB), threshold-voltage step (no swap), GDS, views, own scripts (10 of 10 pass, trunk share 91.3%), scan shift 12 of 12, timing reports, whole sign-off run (recorded: SIGNOFF OPEN, 28 checks pass, electrical open on its pending row: 2 slew pins at SS, 1 at TT), drop maps
+     - 202,586
+     - +4.8
+     - 0
+     - +9.9 (FF)
+     -
+     - 0 (router); sign-off's DRC passes
+     - 26,571
+     - ``full-05.rst``
