@@ -10,11 +10,15 @@
 #
 # This pass reads the routed database with its own extraction of the routed wires, so every net is
 # timed as routed: it splits the clock nets still over the split limits (flow/clock_split.tcl), repairs
-# slew, capacitance, setup and hold with the first ECO's cells and margins, moves the long lower-layer
-# guides of the clock nets above the leaves to M6 and M7 (flow/eco_trunk_guides.tcl), and saves the
-# database for the ECO's detailed route (flow/eco_route.tcl with ECO_ROUTE_INPUT=6_2_fix_repaired).
+# slew, capacitance, setup and hold with the first ECO's cells and margins, resizes the driver of or
+# buffers each data net that repair_design leaves over the slew target on its routed wires
+# (flow/eco_slew.tcl; after the second pass, _231709_/A stayed at 82.6 ps on a net the route had
+# detoured), moves the long lower-layer guides of the clock nets above the leaves to M6 and M7
+# (flow/eco_trunk_guides.tcl), and saves the database for the ECO's detailed route (flow/eco_route.tcl
+# with ECO_ROUTE_INPUT=6_2_fix_repaired). 'make eco' runs this pass ECO_FIX_PASSES times (2), each on
+# the routed result of the one before.
 #
-# Input: 6_2_fix_in.odb and 6_2_fix_in.sdc in the ECO variant's results (copies of the first ECO's
+# Input: 6_2_fix_in.odb and 6_2_fix_in.sdc in the ECO variant's results (copies of the ECO's latest
 # 6_final.odb and 6_final.sdc, made by 'make eco-fix'). Output: 6_2_fix_repaired.odb and .sdc there.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -96,6 +100,9 @@ if {![info exists ::env(ECO_SETUP_MARGIN)] || $::env(ECO_SETUP_MARGIN) eq ""} {
   set ::env(ECO_SETUP_MARGIN) 10
 }
 repair_design -slew_margin $::env(SLEW_MARGIN)
+# The pins that repair_design leaves over the slew target on their routed wires (flow/eco_slew.tcl)
+source flow/eco_slew.tcl
+eco_slew_repair $block
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100 \
   -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 10000

@@ -48,8 +48,12 @@ report-physical: $(PHYSICAL_RESULTS)/$(PHYSICAL_STAGE).odb
 # routed again, then the flow's final report and GDS, all under the variant eco. ECO_SPEF_SLOW and
 # ECO_SPEF_FAST may name sign-off's extraction.
 ECO_RESULTS = $(FLOW_WORK_HOME)/results/asap7/chukar/eco
+# Passes of flow/eco_fix.tcl after the first ECO's route, each on the previous pass's routed database:
+# a route can detour a few nets that the pass before it repaired, and the next pass times them as routed
+ECO_FIX_PASSES ?= 2
 eco: finish flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_guides.tcl flow/scan_out_repeaters.tcl \
-     flow/clock_split.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_fix.tcl flow/eco_trunk_guides.tcl
+     flow/clock_split.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_fix.tcl flow/eco_trunk_guides.tcl \
+     flow/eco_slew.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
@@ -59,7 +63,10 @@ eco: finish flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_guides
 	LD_PRELOAD=$$allocator $(ORFS_MAKE) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	$(MAKE) --no-print-directory eco-route
-	$(MAKE) --no-print-directory eco-fix
+	for pass in $$(seq $(ECO_FIX_PASSES)); do \
+	  echo "eco: ECO pass $$((pass + 1)) on the routed ECO database (flow/eco_fix.tcl)"; \
+	  $(MAKE) --no-print-directory eco-fix || exit 1; \
+	done
 
 # The ECO's detailed route from a repaired database (every net from its guides, flow/eco_route.tcl):
 # ECO_ROUTE_INPUT is 5_eco_repaired after flow/eco.tcl, 6_2_fix_repaired after flow/eco_fix.tcl. Then
@@ -87,7 +94,8 @@ eco-vt: flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_extract.tcl
 # Second ECO pass on the routed ECO database (flow/eco_fix.tcl): the misses that the first pass's route
 # left, timed on its routed wires, and the clock nets above the leaves moved to the trunk layers; then
 # its detailed route, the threshold-voltage step, the final report and GDS
-eco-fix: flow/eco_fix.tcl flow/eco_trunk_guides.tcl flow/eco_extract.tcl flow/clock_split.tcl flow/eco_guides.tcl
+eco-fix: flow/eco_fix.tcl flow/eco_trunk_guides.tcl flow/eco_extract.tcl flow/clock_split.tcl flow/eco_guides.tcl \
+         flow/eco_slew.tcl
 	test -s $(ECO_RESULTS)/6_final.odb || { echo "eco-fix: no routed ECO database"; exit 1; }
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_2_fix_in.odb
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_2_fix_in.sdc
