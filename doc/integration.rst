@@ -209,7 +209,7 @@ Clock latency
 -------------
 
 Balance your clock tree so that the registers that exchange data with a copy are clocked at the copy's
-mean register arrival. The figures below come from the routed database of ``full-05`` after its second
+mean register arrival. The figures below come from the routed database of ``full-05`` after its third
 ECO pass, the database of the committed views; the release's views will give the final ones. The timing
 models also carry the insertion delay of ``clk`` and ``pclk`` as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs.
@@ -223,11 +223,11 @@ models also carry the insertion delay of ``clk`` and ``pclk`` as ``min_clock_tre
      - Printed by
    * - Mean arrival of ``clk`` and ``pclk`` at the registers, as the port budgets count it, at SS, TT
        and FF
-     - ``clk`` 262.2, 213.1 and 186.6 ps; ``pclk`` 93.5, 77.4 and 68.9 ps (a port buffer beside ``pclk``
+     - ``clk`` 262.4, 213.2 and 186.7 ps; ``pclk`` 93.2, 77.1 and 68.6 ps (a port buffer beside ``pclk``
        since the third ECO)
      - ``make views``, in ``chukar_ss.latency``, ``chukar_tt.latency`` and ``chukar_ff.latency``
    * - Insertion delay of ``clk`` over every sink, SRAM clock pins included, at SS
-     - 324.5 ps, late and derated (registers from 275.7 ps, SRAM clock pins 303.5 to 321.7 ps)
+     - 324.5 ps, late and derated (registers from 267.6 ps, SRAM clock pins 304.6 to 324.0 ps)
      - ``make report-physical``
 
 Power

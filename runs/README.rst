@@ -326,3 +326,14 @@ gates, OCV and uncertainty. WNS and TNS are setup figures of the ``func`` mode o
      - 0 (router); sign-off's DRC passes
      - 26,571
      - ``full-05.rst``
+   * - full-05 (third ECO pass)
+     - 1d2183c; views and sign-off 2c1badf
+     - third pass on the second pass's routed database with the new slew step (1 clock net split, 75 buffers from repair_design, 9 drivers resized and 1 buffer on routed-slew nets, 218 hold buffers), detailed route from the guides (0 violations after iteration 6, 1 h 21 min, 47.8 GB), threshold-voltage step (no swap), GDS, views, own scripts (10 of 10 pass, trunk share 91.2%), scan shift 12 of 12, timing reports, whole sign-off run (recorded: SIGNOFF PASS, 29 checks pass), drop maps
+     - 202,881
+     - +0.5
+     - 0
+     - +9.9 (FF)
+     -
+     - 0 (router); sign-off's DRC passes
+     - 26,595
+     - ``full-05.rst``

@@ -2,7 +2,7 @@ name,figure,value
 chukar,bench_detect_latency_cycles,24
 chukar,bench_subcarrier_interval_cycles,8
 chukar,bench_update_latency_cycles,318
-chukar,cell_area_um2,26571.1
+chukar,cell_area_um2,26595.4
 chukar,core_area_um2,56178
 chukar,detect_latency_spread_cycles,0
 chukar,die_area_um2,57480.7
@@ -11,8 +11,8 @@ chukar,exceptions,14
 chukar,hold_slack_ns,0.009929
 chukar,max_delays_ns,1.25
 chukar,period_ns,1.25
-chukar,power_mw,79.1669
-chukar,setup_slack_ns,0.004846
+chukar,power_mw,79.1776
+chukar,setup_slack_ns,0.000501
 chukar,synth_cells,160775
 chukar,timed_endpoints,86804
-chukar,wire_length_um,1.0404e+06
+chukar,wire_length_um,1.04032e+06

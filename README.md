@@ -6,27 +6,28 @@ beams with a fixed 24-cycle latency, tracks the 16 x 4 channel of each of the 11
 decisions between DMRS estimates, and rebuilds every group's MMSE filter each symbol. The block is closed
 flat on ASAP7 at 800 MHz at the end-of-life grade, with eight SRAM macros.
 
-![Routed layout of full-05 after its second ECO pass: the four 64x256 memories on the north edge face east into channels of their own, and the weight memories on the south edge face west into their lanes' bays (make place-image IMAGE_STAGE=6_final on the ECO database)](doc/layout.png)
+![Routed layout of full-05 after its third ECO pass: the four 64x256 memories on the north edge face east into channels of their own, and the weight memories on the south edge face west into their lanes' bays (make place-image IMAGE_STAGE=6_final on the ECO database)](doc/layout.png)
 
-**Status: not signed off.** The last whole sign-off run (`full-05` after the second ECO pass on its
-routed database, sign-off at commit 99993e7, RTL frozen at 82d7971 as in `doc/plan.rst`, RTL freeze)
-ended in SIGNOFF OPEN with 28 checks passing (recorded in `runs/signoff.csv`): the only check that fails
-is electrical, on its pending row, with 2 pins over the 70 ps slew limit at SS (worst 82.6 ps at
-`_231709_/A`) and 1 at TT (71.9 ps), none at FF. Slack passes in both modes at SS, TT and FF (register
-setup +4.8 ps at SS, hold +9.9 ps at FF); clocks (worst clock pin 35.7 ps at TT against 45 ps), LVS,
-DRC, routing, grid, macros, the 3% drop (1.48% VDD, 1.78% VSS), equivalence, the bench, coverage,
+**Status: sign-off passes; release 1.0 not made.** The last whole sign-off run (`full-05` after the
+third ECO pass on its routed database, sign-off at commit 2c1badf, RTL frozen at 82d7971 as in
+`doc/plan.rst`, RTL freeze) ended in SIGNOFF PASS with 29 checks passing and nothing pending (recorded
+in `runs/signoff.csv`). Slack passes in both modes at SS, TT and FF (register setup +0.5 ps at SS, a
+thin margin; hold +9.9 ps at FF); no data pin is over 70 ps at any corner (worst 57.9 ps at SS) and no
+clock pin over 45 ps at TT (worst 35.5 ps); clocks, LVS, DRC, routing, grid, macros, the 3% drop
+(1.48% VDD, 1.78% VSS, an estimate with the typical-only SRAM views), equivalence, the bench, coverage,
 mutants and all gate-level runs on the final netlist pass, and so do the project's own scripts
-(`make report-physical`: trunk-layer share 91.3%, insertion delay 324.5 ps, skew 48.8 ps, hold buffers
-2.0%, SLVT 11.3%, utilization 61.2%; `make scan-shift`: 12 of 12 chains). The ECO splits slow clock nets
-by copying their drivers; a threshold-voltage step after its route moves setup-critical cells to SLVT
-without touching a wire; and a second pass on the routed result (`make eco-fix`) times every net as
-routed, repairs what the first route left (17 slew pins down to 2) and moves the clock trunks that the
-global route had put on M4 and M5 to M6 and M7. The two slew pins sit on data nets that the second
-route detoured again; a further pass was not run. `make signoff` from a clean checkout was not run (the
-global route stage alone takes over 2 hours, and each of the ECO's detailed routes about 1 h 35 min), so
-release 1.0 was not made. The committed views (`views/`: abstract LEF, Liberty at SS, TT and FF) come
-from the second pass's database, and sign-off holds them equal to rebuilt ones. The runs record
-(`runs/`, `runs/full-05.rst`) has the figures and causes.
+(`make report-physical`: trunk-layer share 91.2%, insertion delay 324.5 ps, skew 56.9 ps, hold buffers
+2.0%, SLVT 11.3%, utilization 61.3%; `make scan-shift`: 12 of 12 chains). The ECO splits slow clock nets
+by copying their drivers; a threshold-voltage step after each route moves setup-critical cells to SLVT
+without touching a wire; and two more passes on the routed result (`make eco-fix`, run twice by `make
+eco`) time every net as routed, repair what the route before left, move the clock trunks that the global
+route had put on M4 and M5 to M6 and M7, and size or buffer the nets that the route detoured
+(`flow/eco_slew.tcl`). This result was built stage by stage over several sessions: `make signoff` from a
+clean checkout was not run, since the global route stage alone takes over 2 hours and the flow's and the
+ECO's four detailed routes take 1 h 21 min to 1 h 36 min each, so release 1.0 was not made. The committed
+views (`views/`: abstract LEF, Liberty at SS, TT and FF) come from the third pass's database, and
+sign-off holds them equal to rebuilt ones. The runs record (`runs/`, `runs/full-05.rst`) has the figures
+and causes.
 
 ## Targets and results
 
@@ -37,29 +38,29 @@ from the second pass's database, and sign-off holds them equal to rebuilt ones. 
 | Group update after its last tracked decision | at most 384 cycles | 318 | `function-02`, RTL, 82d7971 |
 | Mutants caught, all and control | 85% and 70% | 90% and 85% | `function-02`, 82d7971 |
 | Bench coverage, lines and branches | 90% | 98.7% and 97.2% | sign-off coverage, 720e8c8 |
-| Instances | about 150,000 (corrected at RTL freeze) | 160,783 after synthesis, 202,586 routed after the ECO (taps and fill left out) | `full-05` second ECO pass, 68e3882 |
+| Instances | about 150,000 (corrected at RTL freeze) | 160,783 after synthesis, 202,881 routed after the ECO (taps and fill left out) | `full-05` third ECO pass, 1d2183c |
 | Die area | 56,900 to 57,500 um2 | 57,481 um2, fixed | `place-05` |
 | Utilization at the floorplan | 52% | 52.1% (56.3% after placement) | `place-05` |
 | Core clock at SS, 0.63 V, 100 C, EOL derates | 1.25 ns | WNS -3.1 ps after placement (estimate at the SRAMs) | `place-05` |
 | Core clock at SS after the clock tree | 1.25 ns | WNS +2.3 ps, hold met (placement parasitics) | `full-04`, 4e67a74 |
 | Core clock at SS after the global route repair | 1.25 ns | WNS -295.6 ps at scan_out[10], registers met (global route parasitics) | `full-05`, 2dfefa1 |
-| Clock insertion delay | at most 350 ps | 324.5 ps at SS, routed (346.8 ps before the clock net split) | `full-05` second ECO pass, 68e3882 |
-| Clock skew over every sink, SRAMs included | at most 80 ps | 48.8 ps at SS, 35.6 ps at FF, routed | `full-05` second ECO pass, 68e3882 |
-| Hold buffers | below 8% of cell area | 2.0% (6,817: 774 scan links, 423 SRAM inputs, 5,620 other), routed | `full-05` second ECO pass, 68e3882 |
-| SLVT share | at most 25% | 11.3%, routed | `full-05` second ECO pass, 68e3882 |
-| Utilization | at most 70% | 61.2%, routed | `full-05` second ECO pass, 68e3882 |
-| Trunk-layer share, wire above the leaves on M6 and M7 | at least 90% | 91.3%, routed (89.6% after the fourth ECO, whose global route guides put tap entry clock trunks on M4 and M5; the second pass moves them to M6 and M7) | `full-05` second ECO pass, 68e3882 |
-| Scan shift through all 12 chains | every chain | 12 of 12 on the routed netlist | `full-05` second ECO pass, 68e3882 |
-| Detailed route | no violation | none, after iteration 6, in 1 h 29 min (peak 47.8 GB); the ECO's routes from the guides: none after iteration 7, 1 h 36 min (fourth ECO), and none after iteration 6, 1 h 32 min (second pass), each at a peak of 47.8 GB | `full-05`, 931fd7a; fourth ECO, aa7024f; `full-05` second ECO pass, 68e3882 |
-| Static IR drop per rail | at most 3% | 1.48% VDD, 1.78% VSS (SRAMs at 2 mW, an estimate) | `full-05` second ECO pass, sign-off 99993e7 |
-| Setup and hold, sign-off, both modes, SS, TT and FF | no miss | every item passes: register setup +4.8 ps at SS (+314.3 ps at TT, +395.7 ps at FF), hold +9.9 ps at FF, every scan_out port met (277.6 ps at SS); after the fourth ECO, before its threshold-voltage step, register setup at SS missed by 24.4 ps on 10 endpoints | `full-05` second ECO pass, sign-off 99993e7 (fourth ECO: 984554a) |
-| Routing rules, opens, shorts | none | none | `full-05` second ECO pass, sign-off 99993e7 |
-| LVS (traced: opens and shorts) and memory supplies | no miss | pass | `full-05` second ECO pass, sign-off 99993e7 |
-| DRC (118 of 589 windows) | no rule beyond a stock block's | pass | `full-05` second ECO pass, sign-off 99993e7 |
-| Data slew at SS | at most 70 ps | 2 pins over (1 at TT, none at FF), worst 82.6 ps at `_231709_/A` and 75.7 ps at `wire158054/A`, data nets that the second pass's route took 2.3 and 3.5 times their half-perimeter (17 pins over after the fourth ECO's threshold-voltage step) | `full-05` second ECO pass, sign-off 99993e7 |
-| Clock slew at TT | at most 45 ps | none over, worst 35.7 ps (36 pins over, up to 105.7 ps, before the clock net split) | `full-05` second ECO pass, sign-off 99993e7 |
-| Detection latency on the routed netlist, all 36 gate-level runs | 24 cycles | 24 in every run (update 318, interval 8) | `full-05` second ECO pass, sign-off 99993e7 |
-| Whole sign-off run, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; only electrical fails, on its pending row (2 slew pins at SS, 1 at TT); also OPEN after the threshold-voltage step (68e3882, 17 slew pins), FAIL after the fourth ECO (984554a, slack failed) | `full-05` second ECO pass, sign-off 99993e7 |
+| Clock insertion delay | at most 350 ps | 324.5 ps at SS, routed (346.8 ps before the clock net split) | `full-05` third ECO pass, 1d2183c |
+| Clock skew over every sink, SRAMs included | at most 80 ps | 56.9 ps at SS, 42.0 ps at FF, routed | `full-05` third ECO pass, 1d2183c |
+| Hold buffers | below 8% of cell area | 2.0% (7,035: 791 scan links, 423 SRAM inputs, 5,821 other), routed | `full-05` third ECO pass, 1d2183c |
+| SLVT share | at most 25% | 11.3%, routed | `full-05` third ECO pass, 1d2183c |
+| Utilization | at most 70% | 61.3%, routed | `full-05` third ECO pass, 1d2183c |
+| Trunk-layer share, wire above the leaves on M6 and M7 | at least 90% | 91.2%, routed (89.6% after the fourth ECO, whose global route guides put tap entry clock trunks on M4 and M5; the second pass moves them to M6 and M7) | `full-05` third ECO pass, 1d2183c |
+| Scan shift through all 12 chains | every chain | 12 of 12 on the routed netlist | `full-05` third ECO pass, 1d2183c |
+| Detailed route | no violation | none, after iteration 6, in 1 h 29 min (peak 47.8 GB); the ECO's routes from the guides: none after iteration 7, 1 h 36 min (fourth ECO), none after iteration 6, 1 h 32 min (second pass) and 1 h 21 min (third pass), each at a peak of 47.8 GB | `full-05`, 931fd7a; fourth ECO, aa7024f; second pass, 68e3882; `full-05` third ECO pass, 1d2183c |
+| Static IR drop per rail | at most 3% | 1.48% VDD, 1.78% VSS (SRAMs at 2 mW, an estimate) | `full-05` third ECO pass, sign-off 2c1badf |
+| Setup and hold, sign-off, both modes, SS, TT and FF | no miss | every item passes: register setup +0.5 ps at SS (+310.6 ps at TT, +396.0 ps at FF), hold +9.9 ps at FF, every scan_out port met (277.4 ps at SS); after the fourth ECO, before its threshold-voltage step, register setup at SS missed by 24.4 ps on 10 endpoints | `full-05` third ECO pass, sign-off 2c1badf (fourth ECO: 984554a) |
+| Routing rules, opens, shorts | none | none | `full-05` third ECO pass, sign-off 2c1badf |
+| LVS (traced: opens and shorts) and memory supplies | no miss | pass | `full-05` third ECO pass, sign-off 2c1badf |
+| DRC (118 of 589 windows) | no rule beyond a stock block's | pass | `full-05` third ECO pass, sign-off 2c1badf |
+| Data slew at SS | at most 70 ps | none over, worst 57.9 ps (54.0 ps at TT, 54.7 ps at FF); 2 pins over after the second pass and 17 after the fourth ECO's threshold-voltage step | `full-05` third ECO pass, sign-off 2c1badf |
+| Clock slew at TT | at most 45 ps | none over, worst 35.5 ps (36 pins over, up to 105.7 ps, before the clock net split) | `full-05` third ECO pass, sign-off 2c1badf |
+| Detection latency on the routed netlist, all 36 gate-level runs | 24 cycles | 24 in every run (update 318, interval 8) | `full-05` third ECO pass, sign-off 2c1badf |
+| Whole sign-off run, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, on the ECO's database built stage by stage (not yet from a clean checkout); OPEN after the second pass (99993e7, 2 slew pins) and after the threshold-voltage step (68e3882, 17 slew pins), FAIL after the fourth ECO (984554a, slack failed) | `full-05` third ECO pass, sign-off 2c1badf |
 
 Every figure names its run in `runs/README.rst`, where the commit of each run is recorded.
 
@@ -74,8 +75,8 @@ The test command is
     make test
 
 which runs the port and driver lint, the model tests, the guide connectivity test of the ECO's trunk-layer
-step (`make test-flow`), the four-state reset check in Icarus and all nine runs of the top-level bench on
-the RTL. Other targets:
+step and the violator report parser of its slew step (`make test-flow`), the four-state reset check in
+Icarus and all nine runs of the top-level bench on the RTL. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -87,9 +88,9 @@ the RTL. Other targets:
 | `make scan-shift` | Shifts a pattern through every scan chain of the final netlist in Verilator |
 | `make scan-shift-bad` | Runs the scan shift check on damaged copies, each of which must fail |
 | `make signoff-ci` | Runs sign-off's function checks (lock, design, bench) |
-| `make eco` | Splits the clock nets with slow load pins by copying their drivers, repairs slew, setup and hold on the routed database (its own extraction, with via resistances, over placement estimates for the nets it changes), rebuilds the repeaters of the scan_out ports, adds the pclk port buffer, gives every net a guide, routes the nets again and runs `make eco-vt`, then `make eco-fix` (variant `eco`) |
+| `make eco` | Splits the clock nets with slow load pins by copying their drivers, repairs slew, setup and hold on the routed database (its own extraction, with via resistances, over placement estimates for the nets it changes), rebuilds the repeaters of the scan_out ports, adds the pclk port buffer, gives every net a guide, routes the nets again and runs `make eco-vt`, then `make eco-fix` twice (`ECO_FIX_PASSES`, variant `eco`) |
 | `make eco-route` | Runs the ECO's detailed route again from its repaired database (every signal wire destroyed, every net routed from its guides), then `make eco-vt` |
-| `make eco-fix` | Second ECO pass on the ECO's routed database: times every net as routed with its own extraction, splits the clock nets still over the split limits, repairs slew, setup and hold, moves the long M2 to M5 guides of the clock nets above the leaves to M6 and M7, then routes every net from its guides again (`make eco-route ECO_ROUTE_INPUT=6_2_fix_repaired`) and runs `make eco-vt` |
+| `make eco-fix` | One more ECO pass on the ECO's latest routed database: times every net as routed with its own extraction, splits the clock nets still over the split limits, repairs slew, setup and hold, resizes the driver of or buffers each data net that `repair_design` leaves over its slew target on the routed wires (`flow/eco_slew.tcl`), moves the long M2 to M5 guides of the clock nets above the leaves to M6 and M7, then routes every net from its guides again (`make eco-route ECO_ROUTE_INPUT=6_2_fix_repaired`) and runs `make eco-vt` |
 | `make eco-vt` | Extracts the ECO's routed database and moves the cells of each setup path under 5 ps from LVT or RVT to SLVT (same footprint, no wire changed), then the final report and GDS |
 | `make views` | Writes the hand-off views of the ECO's database (`VIEWS_DATABASE` names another) into `build/chukar/views`: GDS, abstract LEF, netlist, SPEF, a Liberty model for each of SS, TT and FF, and the SDC of each mode |
 | `make views-commit` | Copies the abstract LEF and the three Liberty models into `views/`, where sign-off holds them equal to freshly built ones |
