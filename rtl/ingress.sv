@@ -262,7 +262,10 @@ module ingress (
   assign group_action = !rst && sub_age == 4'd2 && sub_offset == 7'd0 && !sub_over;
   assign switch_now = group_action && pending[sub_group];
   assign active_now = active_bank[sub_group] ^ switch_now;
-  assign seeded_now = seeded[sub_group] || switch_now;
+
+  // A block cut by this symbol's first beat clears seeded only at the end of
+  // this cycle, so mask the old bits here.
+  assign seeded_now = (seeded[sub_group] && !dmrs_abort) || switch_now;
 
   assign wload_start = group_action;
   assign wload_bank = active_now;

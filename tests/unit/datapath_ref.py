@@ -268,7 +268,11 @@ def build_stream(rng):
         stream.beat(stream.random_beat(), dmrs=1)
     stream.idle(3)
 
-    # Block broken by a data symbol
+    # Block broken by a data symbol while group 0 is seeded, one of the two updates switching it
+    stream.update(stream.now(), 0, 0)
+    stream.update(stream.now() + 1, 0, 1)
+    stream.idle(2)
+    stream.symbol(3)
     stream.dmrs_block(stop_at=77)
     stream.symbol(OFFSETS + 30)
 
@@ -428,7 +432,7 @@ def reference(cycles, mag, weights, log):
         if cycles[c + 1].busy or wait[c + 1]:
             events.append(Event(c + 2, EV_GAP, 0, c))
 
-    # Group state: switch in cycle 2, then the update, then the block pulses
+    # Group state: a broken block's clear, the switch in cycle 2, the update, then a block start
     by_decision = {}
     for sub in subcarriers:
         if not any(rst[sub.start:sub.start + 3]):
@@ -444,6 +448,8 @@ def reference(cycles, mag, weights, log):
             pending = [0] * GROUPS
             seeded = [0] * GROUPS
         else:
+            if t in pulses[DABORT]:
+                seeded = [0] * GROUPS
             sub = by_decision.get(t)
             switched = None
             if sub is not None:
@@ -461,8 +467,6 @@ def reference(cycles, mag, weights, log):
                 pending[cycle.upd_group] = 1
             if t in pulses[DSTART]:
                 pending = [0] * GROUPS
-            if t in pulses[DABORT]:
-                seeded = [0] * GROUPS
             if switched is not None:
                 seeded[switched] = 1
         state = (sum(b << g for g, b in enumerate(active)), sum(b << g for g, b in enumerate(seeded)))
