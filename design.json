@@ -41,7 +41,8 @@
       "+test=apb_live",
       "+test=swap",
       "+test=phase",
-      "+test=dmrs_cut"
+      "+test=dmrs_cut",
+      "+test=cut"
     ]
   },
   "spec": "doc/plan.rst",

@@ -43,6 +43,7 @@ module chukar #(
   // ingress outputs
   logic         bcast_valid;
   logic [2:0]   bcast_tap;
+  logic [2:0]   bcast_next_tap;
   logic [23:0]  bcast_sample;
   logic         out_valid;
   logic         out_first;
@@ -72,6 +73,7 @@ module chukar #(
   // broadcast as the lanes see it
   logic         lane_bcast_valid;
   logic [2:0]   lane_bcast_tap;
+  logic [2:0]   lane_bcast_next_tap;
   logic [23:0]  lane_bcast_sample;
 
   // lane results
@@ -228,6 +230,7 @@ module chukar #(
     .queue_busy     (queue_busy),
     .bcast_valid    (bcast_valid),
     .bcast_tap      (bcast_tap),
+    .bcast_next_tap (bcast_next_tap),
     .bcast_sample   (bcast_sample),
     .out_valid      (out_valid),
     .out_first      (out_first),
@@ -271,6 +274,7 @@ module chukar #(
 
   always_ff @(posedge clk) begin
     lane_bcast_tap <= bcast_tap;
+    lane_bcast_next_tap <= bcast_next_tap;
     lane_bcast_sample <= bcast_sample;
   end
 
@@ -284,6 +288,7 @@ module chukar #(
       .scan_en      (scan_en),
       .bcast_valid  (lane_bcast_valid),
       .bcast_tap    (lane_bcast_tap),
+      .bcast_next_tap (lane_bcast_next_tap),
       .bcast_sample (lane_bcast_sample),
       .wload_start  (wload_start),
       .wload_bank   (wload_bank),

@@ -12,6 +12,7 @@ module detect_lane #(
 
   input  logic        bcast_valid,
   input  logic [2:0]  bcast_tap,
+  input  logic [2:0]  bcast_next_tap,
   input  logic [23:0] bcast_sample,
 
   input  logic        wload_start,
@@ -97,15 +98,12 @@ module detect_lane #(
     assign weight[t] = value;
   end
 
-  // Select the weight one cycle ahead, from the tap that follows the one on
-  // the broadcast, so the 8:1 select stays out of the multiplier stage.
-  logic [2:0]  next_tap;
+  // Select the weight one cycle ahead, from the coming tap that the broadcast
+  // carries, so the 8:1 select stays out of the multiplier stage.
   logic [31:0] weight_now;
 
-  assign next_tap = (bcast_valid && bcast_tap != 3'd7) ? bcast_tap + 3'd1 : 3'd0;
-
   always_ff @(posedge clk) begin
-    weight_now <= weight[next_tap];
+    weight_now <= weight[bcast_next_tap];
   end
 
   // Split each weight into a signed upper and an unsigned lower half

@@ -17,6 +17,7 @@ module ingress (
 
   output logic         bcast_valid,
   output logic [2:0]   bcast_tap,
+  output logic [2:0]   bcast_next_tap,
   output logic [23:0]  bcast_sample,
 
   output logic         out_valid,
@@ -106,6 +107,7 @@ module ingress (
   logic [1:0] sub_track_index;
   logic       sub_bank;
   logic [3:0] sub_age;
+  logic       fill_bank;
 
   // Group state registers
   logic [10:0] pending;
@@ -242,7 +244,7 @@ module ingress (
       sub_broken <= next_over || in_dmrs;
       sub_tracked <= next_tracked;
       sub_track_index <= next_track_index;
-      sub_bank <= !sub_bank;
+      sub_bank <= fill_bank;
       sub_age <= 4'd2;
     end else begin
       if (break_now) begin
@@ -355,8 +357,18 @@ module ingress (
   logic              write_beat;
 
   assign write_beat = sub_begin || data_beat;
-  assign write_bank = sub_begin ? !sub_bank : sub_bank;
+  assign write_bank = fill_bank;
   assign write_pair = sub_begin ? 3'd0 : beat;
+
+  // Change banks only after a subcarrier's last pair. The subcarrier after a
+  // cut one then overwrites it, not the one before, which may still be sent.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_bank <= 1'b0;
+    end else if (data_beat && beat == 3'd7) begin
+      fill_bank <= !fill_bank;
+    end
+  end
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar k = 0; k < 8; k++) begin : g_pair
@@ -445,6 +457,10 @@ module ingress (
       send_index <= send_index >> 4;
     end
   end
+
+  // The lanes select each weight a cycle ahead, so send them the coming tap.
+  // It is 0 when idle and restarts at 0 when a new subcarrier cuts in.
+  assign bcast_next_tap = send_tap;
 
   // Tap 0 is selected in cycle 8, the cycle in which the last pair is written,
   // so that pair is taken from the input register.

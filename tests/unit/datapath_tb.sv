@@ -48,6 +48,7 @@ module datapath_tb;
   // Ingress
   logic         bcast_valid;
   logic [2:0]   bcast_tap;
+  logic [2:0]   bcast_next_tap;
   logic [23:0]  bcast_sample;
   logic         out_valid;
   logic         out_first;
@@ -93,6 +94,7 @@ module datapath_tb;
     .queue_busy     (queue_busy),
     .bcast_valid    (bcast_valid),
     .bcast_tap      (bcast_tap),
+    .bcast_next_tap (bcast_next_tap),
     .bcast_sample   (bcast_sample),
     .out_valid      (out_valid),
     .out_first      (out_first),
@@ -128,6 +130,7 @@ module datapath_tb;
   // Register stage of the top between ingress and lanes
   logic        lane_bcast_valid;
   logic [2:0]  lane_bcast_tap;
+  logic [2:0]  lane_bcast_next_tap;
   logic [23:0] lane_bcast_sample;
 
   always_ff @(posedge clk) begin
@@ -137,6 +140,7 @@ module datapath_tb;
       lane_bcast_valid <= bcast_valid;
     end
     lane_bcast_tap <= bcast_tap;
+    lane_bcast_next_tap <= bcast_next_tap;
     lane_bcast_sample <= bcast_sample;
   end
 
@@ -179,6 +183,7 @@ module datapath_tb;
       .scan_en      (scan_en),
       .bcast_valid  (lane_bcast_valid),
       .bcast_tap    (lane_bcast_tap),
+      .bcast_next_tap (lane_bcast_next_tap),
       .bcast_sample (lane_bcast_sample),
       .wload_start  (wload_start),
       .wload_bank   (wload_bank),
