@@ -554,8 +554,8 @@ module update_engine #(
       end else if (latency != 9'h1FF) begin
         latency <= latency + 9'd1;
       end
-      upd_done <= finish;
-      upd_cycles_valid <= finish && run_data;
+      upd_done <= finish && !abandon;
+      upd_cycles_valid <= finish && run_data && !abandon;
       if (finish) begin
         upd_group <= grp;
         upd_bank <= bank;

@@ -13,6 +13,8 @@ module update_engine_tb;
   localparam int OP_CHAIN_ABANDON = 4;
   localparam int OP_DATA_OVERRUN = 5;
   localparam int OP_CHAIN_OVERRUN = 6;
+  localparam int OP_DATA_ABANDON_END = 7;
+  localparam int OP_CHAIN_ABANDON_END = 8;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -377,6 +379,23 @@ module update_engine_tb;
     $display("ERROR: %s", message);
   endtask
 
+  // Raise dmrs_start in the cycle the running rebuild finishes
+  task automatic abandon_at_finish(int index, int limit);
+    int waited;
+
+    waited = 0;
+    while (!dut.finish && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (!dut.finish) begin
+      fail($sformatf("op %0d: rebuild never reached its last cycle", index));
+    end
+    dmrs_start = 1'b1;
+    tick();
+    dmrs_start = 1'b0;
+  endtask
+
   task automatic wait_updates(int count, int limit);
     int waited;
 
@@ -445,6 +464,14 @@ module update_engine_tb;
       end
       return;
     end
+    if (code == OP_DATA_ABANDON_END) begin
+      abandon_at_finish(index, 3000);
+      tick(900);
+      if (upd_count != first_upd) begin
+        fail($sformatf("op %0d: rebuild abandoned in its last cycle reported upd_done", index));
+      end
+      return;
+    end
     if (code == OP_DATA_OVERRUN) begin
       // a second end of group while busy is refused and does not restart the count
       while (cycle < start_cycle + param && upd_count == first_upd) begin
@@ -499,10 +526,10 @@ module update_engine_tb;
     delay_mon = int'(op[1263:1248]);
     param = int'(op[1279:1264]);
     first_upd = upd_count;
-    groups = (code == OP_CHAIN_ABANDON) ? param + 1 : 11;
+    groups = (code == OP_CHAIN_ABANDON || code == OP_CHAIN_ABANDON_END) ? param + 1 : 11;
     for (int g = 0; g < groups; g++) begin
       tick(delay_mon);
-      if (code == OP_CHAIN_ABANDON) begin
+      if (code == OP_CHAIN_ABANDON || code == OP_CHAIN_ABANDON_END) begin
         wait_updates(first_upd + g, 3000);
       end
       for (int w = 0; !engine_ready && w < 3000; w++) begin
@@ -530,11 +557,15 @@ module update_engine_tb;
         trk_done = 1'b0;
       end
     end
-    if (code == OP_CHAIN_ABANDON) begin
-      tick(5);
-      dmrs_start = 1'b1;
-      tick();
-      dmrs_start = 1'b0;
+    if (code == OP_CHAIN_ABANDON || code == OP_CHAIN_ABANDON_END) begin
+      if (code == OP_CHAIN_ABANDON_END) begin
+        abandon_at_finish(index, 3000);
+      end else begin
+        tick(5);
+        dmrs_start = 1'b1;
+        tick();
+        dmrs_start = 1'b0;
+      end
       if (queue_busy) begin
         fail($sformatf("op %0d: queue_busy still high after abandon", index));
       end
@@ -700,8 +731,8 @@ module update_engine_tb;
       first_upd = upd_count;
       first_overrun = overrun_count;
       case (code)
-        OP_DATA, OP_DATA_ABANDON, OP_DATA_OVERRUN: run_data(i, op, code);
-        OP_CHAIN, OP_CHAIN_ABANDON, OP_CHAIN_OVERRUN: run_chain(i, op, code);
+        OP_DATA, OP_DATA_ABANDON, OP_DATA_OVERRUN, OP_DATA_ABANDON_END: run_data(i, op, code);
+        OP_CHAIN, OP_CHAIN_ABANDON, OP_CHAIN_OVERRUN, OP_CHAIN_ABANDON_END: run_chain(i, op, code);
         default: fail($sformatf("op %0d: unknown code %0d", i, code));
       endcase
       tick(20);

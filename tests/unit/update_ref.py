@@ -15,6 +15,8 @@ OP_DATA_ABANDON = 3
 OP_CHAIN_ABANDON = 4
 OP_DATA_OVERRUN = 5
 OP_CHAIN_OVERRUN = 6
+OP_DATA_ABANDON_END = 7
+OP_CHAIN_ABANDON_END = 8
 OP_BITS = 1280
 PAIRS = [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)]
 
@@ -375,7 +377,8 @@ def make_run(seed, count):
         'weight': [list(w) for w in memory.weight],
     }
 
-    kinds = [OP_CHAIN, OP_DATA, OP_DATA, OP_DATA_OVERRUN, OP_DATA_ABANDON, OP_DATA]
+    kinds = [OP_CHAIN, OP_DATA, OP_DATA, OP_DATA_OVERRUN, OP_DATA_ABANDON, OP_DATA_ABANDON_END, OP_DATA,
+             OP_CHAIN_ABANDON_END, OP_DATA]
     kinds += [rng.choice([OP_DATA] * 8 + [OP_DATA_ABANDON, OP_DATA_OVERRUN, OP_CHAIN_ABANDON,
                           OP_CHAIN_OVERRUN, OP_CHAIN]) for _ in range(max(0, count - len(kinds)))]
     kinds = kinds[:count]
@@ -384,7 +387,7 @@ def make_run(seed, count):
         active = rng.getrandbits(GROUPS)
         noise = rng.choice([0, 1, 256, 256, 1000, 65535, rng.randint(0, 65535)])
         op = {'code': code, 'active': active, 'noise': noise, 'upd': [], 'overrun': 0}
-        if code in (OP_DATA, OP_DATA_ABANDON, OP_DATA_OVERRUN):
+        if code in (OP_DATA, OP_DATA_ABANDON, OP_DATA_OVERRUN, OP_DATA_ABANDON_END):
             group = rng.randrange(GROUPS)
             bank = 1 - ((active >> group) & 1)
             rows = memory.rows(group)
@@ -397,13 +400,15 @@ def make_run(seed, count):
             else:
                 result = rebuild(rows, memory.index_set(group, bank), noise, snapshot)
                 memory.apply(group, bank, result)
-                op['upd'] = [(group, bank)]
+                # an abandon in the last cycle leaves every write done and reports nothing
+                if code != OP_DATA_ABANDON_END:
+                    op['upd'] = [(group, bank)]
                 if code == OP_DATA_OVERRUN:
                     op['param'] = rng.randint(5, 150)
                     op['overrun'] = 1
         else:
             last = GROUPS - 1
-            if code == OP_CHAIN_ABANDON:
+            if code in (OP_CHAIN_ABANDON, OP_CHAIN_ABANDON_END):
                 last = rng.randint(0, GROUPS - 2)
                 op['param'] = last
             for group in range(GROUPS):
@@ -412,6 +417,8 @@ def make_run(seed, count):
                 bank = 1 - ((active >> group) & 1)
                 result = rebuild(memory.rows(group), memory.index_set(group, bank), noise)
                 memory.apply(group, bank, result)
+                if code == OP_CHAIN_ABANDON_END and group == last:
+                    break
                 op['upd'].append((group, bank))
             op['delay_mon'] = rng.randint(20, 120)
             if code == OP_CHAIN_OVERRUN:
