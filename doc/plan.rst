@@ -127,7 +127,8 @@ port. The fixed schedule below gives a constant detection latency of 24 cycles.
    * - 1 to 8
      - Beats written into the receiving bank
    * - 2
-     - Bank switch decided at a group's first subcarrier. Index set and weight fetch start.
+     - Bank switch decided at a group's first subcarrier. Index set and weight fetch start, unless the
+       lanes already hold this group's active bank (the same group at the previous decision, no switch).
    * - 2 to 9
      - Lane *l* reads tap *t* of its weight memory in cycle 2 + t and loads it in cycle 4 + t, each
        slot just after its last use by the previous subcarrier

@@ -114,6 +114,7 @@ module ingress (
   logic [10:0] update_select;
   logic [10:0] group_select;
   logic        group_action;
+  logic        fetch_start;
   logic        switch_now;
   logic        active_now;
   logic        seeded_now;
@@ -264,7 +265,7 @@ module ingress (
   assign active_now = active_bank[sub_group] ^ switch_now;
   assign seeded_now = seeded[sub_group] || switch_now;
 
-  assign wload_start = group_action;
+  assign wload_start = fetch_start;
   assign wload_bank = active_now;
   assign wload_group = sub_group;
 
@@ -304,6 +305,31 @@ module ingress (
     end
   end
 
+  // Skip the fetch when the lanes already hold the group's active bank. The
+  // engine and the monitor write only inactive banks, so the copy stays good
+  // until the group's next switch. The decision is registered at sub_begin to
+  // keep the pending lookup off the memory request path.
+  logic       held_valid;
+  logic [3:0] held_group;
+  logic       fetch_keep;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+      held_group <= 4'd0;
+      fetch_keep <= 1'b0;
+    end else begin
+      if (group_action) begin
+        held_valid <= 1'b1;
+        held_group <= sub_group;
+      end
+      fetch_keep <= (group_action ? sub_group == next_group : held_valid && held_group == next_group)
+                    && (dmrs_start || !pending_after[next_group]);
+    end
+  end
+
+  assign fetch_start = group_action && !fetch_keep;
+
   // Fetch the index set of the active bank
   logic       fetch_sent;
   logic       fetch_return;
@@ -311,7 +337,7 @@ module ingress (
   logic       fetch_bank_return;
   logic       index_clk;
 
-  assign mag_req = group_action;
+  assign mag_req = fetch_start;
   assign mag_we = 1'b0;
   assign mag_addr = {2'b00, sub_group};
   assign mag_wdata = '0;
@@ -321,7 +347,7 @@ module ingress (
       fetch_sent <= 1'b0;
       fetch_return <= 1'b0;
     end else begin
-      fetch_sent <= group_action;
+      fetch_sent <= fetch_start;
       fetch_return <= fetch_sent;
     end
     fetch_bank_sent <= active_now;

@@ -287,6 +287,19 @@ def build_stream(rng):
     for _ in range(3):
         stream.subcarrier(first=1, stop_at=1)
     stream.symbol(20)
+
+    # One-subcarrier symbols: group 0 switches on updates in the cycle before its decision
+    for n in range(8):
+        if n in (3, 4):
+            stream.update(stream.now() + 1, 0, n % 2)
+        stream.subcarrier(first=1)
+
+    # A one-beat block clears the pending switch in the cycle before the decision
+    stream.update(stream.now() - 2, 0, 0)
+    stream.update(stream.now() - 1, 0, 1)
+    stream.dmrs_block(stop_at=1)
+    for _ in range(3):
+        stream.subcarrier(first=1)
     stream.idle(LATENCY + 10)
     return stream.finish()
 
@@ -437,12 +450,14 @@ def reference(cycles, mag, weights, log):
     pending = [0] * GROUPS
     seeded = [0] * GROUPS
     loads = []
+    held = None
     previous = (0, 0)
     for t in range(count):
         if rst[t]:
             active = [0] * GROUPS
             pending = [0] * GROUPS
             seeded = [0] * GROUPS
+            held = None
         else:
             sub = by_decision.get(t)
             switched = None
@@ -453,8 +468,11 @@ def reference(cycles, mag, weights, log):
                         active[group] ^= 1
                         pending[group] = 0
                         switched = group
-                    loads.append((t, active[group], group))
-                    events.append(Event(t, WLOAD, (active[group] << 4) | group, sub.start))
+                    # The lanes keep what they hold when it is already this group's active bank
+                    if held != (active[group], group):
+                        held = (active[group], group)
+                        loads.append((t, active[group], group))
+                        events.append(Event(t, WLOAD, (active[group] << 4) | group, sub.start))
                 sub.seeded = not sub.over and (seeded[group] or switched is not None)
             cycle = cycles[t]
             if cycle.upd_done and cycle.upd_bank != active[cycle.upd_group]:

@@ -75,7 +75,7 @@ The test command is
 
 which runs the port and driver lint, the model tests, the guide connectivity test of the ECO's trunk-layer
 step and the violator report parser of its slew step (`make test-flow`), the four-state reset check in
-Icarus and all nine runs of the top-level bench on the RTL. Other targets:
+Icarus and every run of the top-level bench on the RTL. Other targets:
 
 | Target | What it does |
 |---|---|
