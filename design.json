@@ -42,7 +42,8 @@
       "+test=swap",
       "+test=phase",
       "+test=dmrs_cut",
-      "+test=cut"
+      "+test=cut",
+      "+test=stall"
     ]
   },
   "spec": "doc/plan.rst",
