@@ -96,6 +96,8 @@ module chukar #(
   logic       upd_done;
   logic [3:0] upd_group;
   logic       upd_bank;
+  logic       upd_start;
+  logic [3:0] upd_start_group;
   logic [8:0] upd_cycles;
   logic       upd_cycles_valid;
   logic       queue_busy;
@@ -225,6 +227,8 @@ module chukar #(
     .upd_done       (upd_done),
     .upd_group      (upd_group),
     .upd_bank       (upd_bank),
+    .upd_start      (upd_start),
+    .upd_start_group (upd_start_group),
     .queue_busy     (queue_busy),
     .bcast_valid    (bcast_valid),
     .bcast_tap      (bcast_tap),
@@ -454,6 +458,8 @@ module chukar #(
     .upd_bank           (upd_bank),
     .upd_cycles         (upd_cycles),
     .upd_cycles_valid   (upd_cycles_valid),
+    .upd_start          (upd_start),
+    .upd_start_group    (upd_start_group),
     .queue_busy         (queue_busy),
     .ev_overrun         (ev_overrun),
     .engine_ready       (engine_ready)

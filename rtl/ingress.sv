@@ -13,6 +13,8 @@ module ingress (
   input  logic         upd_done,
   input  logic [3:0]   upd_group,
   input  logic         upd_bank,
+  input  logic         upd_start,
+  input  logic [3:0]   upd_start_group,
   input  logic         queue_busy,
 
   output logic         bcast_valid,
@@ -102,6 +104,7 @@ module ingress (
   logic       sub_over;
   logic       sub_broken;
   logic       sub_seeded;
+  logic       sub_held;
   logic       sub_tracked;
   logic [1:0] sub_track_index;
   logic       sub_bank;
@@ -109,6 +112,7 @@ module ingress (
 
   // Group state registers
   logic [10:0] pending;
+  logic [10:0] held;
   logic [10:0] active_after;
   logic [10:0] pending_after;
   logic [10:0] update_select;
@@ -117,6 +121,7 @@ module ingress (
   logic        switch_now;
   logic        active_now;
   logic        seeded_now;
+  logic        held_now;
 
   // Classify the registered beat
   logic symbol_beat;
@@ -230,6 +235,7 @@ module ingress (
       sub_over <= 1'b1;
       sub_broken <= 1'b1;
       sub_seeded <= 1'b0;
+      sub_held <= 1'b0;
       sub_tracked <= 1'b0;
       sub_track_index <= 2'd0;
       sub_bank <= 1'b0;
@@ -253,6 +259,7 @@ module ingress (
       end
       if (sub_age == 4'd2) begin
         sub_seeded <= seeded_now;
+        sub_held <= held_now;
       end
     end
   end
@@ -263,6 +270,7 @@ module ingress (
   assign switch_now = group_action && pending[sub_group];
   assign active_now = active_bank[sub_group] ^ switch_now;
   assign seeded_now = seeded[sub_group] || switch_now;
+  assign held_now = held[sub_group] && !switch_now;
 
   assign wload_start = group_action;
   assign wload_bank = active_now;
@@ -301,6 +309,19 @@ module ingress (
       end else if (dmrs_abort) begin
         seeded <= 11'd0;
       end
+    end
+  end
+
+  // Hold a group from the start of its data rebuild to the switch that
+  // installs it. A short symbol can bring the group's next subcarriers before
+  // the rebuild ends, and their tracking must neither change the channel under
+  // the rebuild nor start a second rebuild into the bank not yet installed.
+  always_ff @(posedge clk) begin
+    if (rst || dmrs_start) begin
+      held <= 11'd0;
+    end else begin
+      held <= (held & ~(switch_now ? group_select : 11'd0))
+            | (upd_start ? 11'd1 << upd_start_group : 11'd0);
     end
   end
 
@@ -470,7 +491,7 @@ module ingress (
   logic copy_now;
   logic sample_clk;
 
-  assign copy_now = sub_age == 4'd9 && sub_tracked && !sub_broken && sub_seeded;
+  assign copy_now = sub_age == 4'd9 && sub_tracked && !sub_broken && sub_seeded && !sub_held;
 
   clock_gate u_sample_gate (
     .clk         (clk),

@@ -71,6 +71,8 @@ module update_engine #(
   output logic          upd_bank,
   output logic [8:0]    upd_cycles,
   output logic          upd_cycles_valid,
+  output logic          upd_start,
+  output logic [3:0]    upd_start_group,
   output logic          queue_busy,
   output logic          ev_overrun,
   output logic          engine_ready
@@ -469,6 +471,7 @@ module update_engine #(
   assign launch = data_go || reseed_go;
   assign launch_grp = data_go ? pend_grp : reseed_grp;
   assign engine_ready = !reseed_pend;
+  assign upd_start_group = trk_grp_q;
 
   always_ff @(posedge clk) begin
     if (rst || abandon) begin
@@ -477,8 +480,10 @@ module update_engine #(
       reseed_pend <= 1'b0;
       queue_busy <= 1'b0;
       ev_overrun <= 1'b0;
+      upd_start <= 1'b0;
     end else begin
       ev_overrun <= trk_done && (busy || queue_busy);
+      upd_start <= trk_take;
 
       if (trk_take) begin
         trk_grp_q <= trk_group;

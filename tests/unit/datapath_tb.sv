@@ -90,6 +90,8 @@ module datapath_tb;
     .upd_done       (upd_done),
     .upd_group      (upd_group),
     .upd_bank       (upd_bank),
+    .upd_start      (1'b0),
+    .upd_start_group (4'd0),
     .queue_busy     (queue_busy),
     .bcast_valid    (bcast_valid),
     .bcast_tap      (bcast_tap),

@@ -82,6 +82,8 @@ module update_engine_tb;
   logic          upd_bank;
   logic [8:0]    upd_cycles;
   logic          upd_cycles_valid;
+  logic          upd_start;
+  logic [3:0]    upd_start_group;
   logic          queue_busy;
   logic          ev_overrun;
   logic          engine_ready;
@@ -144,6 +146,8 @@ module update_engine_tb;
     .upd_bank         (upd_bank),
     .upd_cycles       (upd_cycles),
     .upd_cycles_valid (upd_cycles_valid),
+    .upd_start        (upd_start),
+    .upd_start_group  (upd_start_group),
     .queue_busy       (queue_busy),
     .ev_overrun       (ev_overrun),
     .engine_ready     (engine_ready)
