@@ -28,7 +28,7 @@ stream and writes new filters back into it.
    * - ``ingress``
      - Frames symbols, subcarriers and groups by beat count. Writes the 16 beams of a subcarrier into one
        bank while the other bank is read, one selected beam a cycle, for the lanes. Holds the group
-       state (active bank, pending, seeded). Routes DMRS beats to the tracker.
+       state (active bank, pending, held, seeded). Routes DMRS beats to the tracker.
      - 2 x 16 x 24-bit banks, index register, sample copy
    * - ``detect_lane`` x4
      - Lane *l* forms layer *l* as the sum of eight complex products of selected beam and weight, then
@@ -168,8 +168,8 @@ Tracking
 --------
 
 The tracker acts on every tracked subcarrier (offsets 9, 27, 45 and 63 in the group) that is not broken
-and belongs to a seeded group. It reads the group's four channel rows and its inverse row, waits for the
-four detected layers, and then does the following.
+and belongs to a seeded group that is not held (see `Bank switching`_). It reads the group's four channel
+rows and its inverse row, waits for the four detected layers, and then does the following.
 
 1. Slice each layer: s\ :sub:`l` = (+1 if x\ :sub:`I` >= 0 else -1, +1 if x\ :sub:`Q` >= 0 else -1).
 2. Form the error of every beam b = 0..15: e\ :sub:`b` = 16 y\ :sub:`b` - sum\ :sub:`l` H[b][l] s\ :sub:`l`.
@@ -325,11 +325,37 @@ Groups therefore send zeros instead of filters built from a partly written chann
 Bank switching
 --------------
 
-Each group has an active bank bit, which selects both its weights and its index set, a pending bit and a
-seeded bit. Reset clears all three. The engine writes the inactive bank and then sets pending. In cycle 2
-of the group's first subcarrier of a data symbol, a pending group switches banks and becomes seeded. A
-group's next subcarrier comes at least 5,700 cycles after its last tracked decision, so the switch point
-depends only on the stream and the model predicts every output bit.
+Each group has an active bank bit, which selects both its weights and its index set, a pending bit, a
+held bit and a seeded bit. Reset clears all four. The engine writes the inactive bank and then sets
+pending. In cycle 2 of the group's first subcarrier of a data symbol, a pending group switches banks and
+becomes seeded.
+
+A group is held from the start of its data rebuild until the switch that installs the rebuild. The first
+beat of a DMRS block releases every group. The tracker and the beam monitor skip the tracked subcarriers
+of a held group, so its filter, index set and channel always come from one rebuild.
+
+In full-length symbols a group's next subcarrier comes at least 5,700 cycles after its last tracked
+decision, long after the rebuild has ended. A short symbol can bring it before the end. A data rebuild
+ends 318 to 384 cycles after the decision, and the pending bit is seen one cycle later. The outcome
+depends on when cycle 2 of the group's next first subcarrier comes, counted from the decision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle 2 after the decision
+     - Outcome
+   * - Under 319 cycles
+     - The group keeps its filter for that symbol and its tracked subcarriers are skipped. It switches
+       at its first subcarrier after the rebuild has ended.
+   * - 319 to 384 cycles
+     - Either outcome, depending on how long the engine's memory requests waited. The model leaves the
+       group's outputs unchecked until the next DMRS block.
+   * - 385 cycles or more
+     - The group switches.
+
+With back-to-back symbols of n subcarriers, group 0 keeps its filter for one symbol when n is 105 or
+less and switches every symbol when n is 114 or more. Outside the middle row the switch point depends
+only on the stream, and the model predicts every output bit.
 
 Memories and arbitration
 ------------------------

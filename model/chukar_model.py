@@ -503,6 +503,7 @@ class Core:
     def reset(self):
         self.active = [0] * GROUPS
         self.pending = [0] * GROUPS
+        self.held = [0] * GROUPS
         self.seeded = [0] * GROUPS
         self.staged = {"noise": NOISE_RESET, "trk_offset": TRK_OFFSET_RESET,
                        "swap_margin": SWAP_MARGIN_RESET}
@@ -527,6 +528,7 @@ class Core:
         self.config = dict(self.staged)
         if dmrs:
             self.pending = [0] * GROUPS
+            self.held = [0] * GROUPS
             self.acc = [(0, 0)] * LAYERS
             self.snapshot_key = None
             self.row_buffer = {}
@@ -567,10 +569,12 @@ class Core:
         self.last_rebuild = result
 
     # data symbol
-    def group_start(self, group):
-        if self.pending[group]:
+    # A held group whose rebuild has not ended keeps its bank (ready False).
+    def group_start(self, group, ready=True):
+        if self.pending[group] and ready:
             self.active[group] ^= 1
             self.pending[group] = 0
+            self.held[group] = 0
             self.seeded[group] = 1
         self.lane_group = group
         if self.seeded[group]:
@@ -614,6 +618,7 @@ class Core:
         self.inverse[group] = (result.pd, result.exponent)
         self.chan[group] = result.chan
         self.pending[group] = 1
+        self.held[group] = 1
         self.last_rebuild = result
         info["rebuild"] = True
         return info
@@ -628,7 +633,7 @@ class Core:
             return None, None
         detected = self.detect_subcarrier(group, samples)
         info = None
-        if offset in TRACKED_OFFSETS:
+        if offset in TRACKED_OFFSETS and not self.held[group]:
             info = self.track_subcarrier(group, offset, detected, samples)
         return detected, info
 
@@ -692,6 +697,9 @@ IGNORE_AFTER = 28
 # engine and monitor work after a group's last tracked subcarrier
 SETTLE = 512
 UPDATE_WINDOW = 400
+# a data rebuild's pending bit is seen from these cycles after its offset 63, fastest and slowest
+REBUILD_SEEN_MIN = 341
+REBUILD_SEEN_MAX = 407
 EVENT_WINDOW = 40
 RESEED_MIN_PER_GROUP = 64
 CHAIN_MIN = GROUPS * RESEED_MIN_PER_GROUP
@@ -727,6 +735,7 @@ class Stream:
         self.chain = None
         self.last_tracked = -FOREVER
         self.last_offset63 = -FOREVER
+        self.rebuild_start = [-FOREVER] * GROUPS
         self.quiet_until = -1
         self.in_reset = False
         self.stats = {"subcarriers": 0, "broken": 0, "swaps": 0, "rebuilds": 0, "reseeds": 0}
@@ -938,7 +947,15 @@ class Stream:
             if when >= self.chain["end"] + RESEED_MIN_PER_GROUP * (group + 1):
                 self.core.commit_reseed(self.chain["entries"].pop(group))
                 self.known[group] = False
-        self.core.group_start(group)
+        # A rebuild that may or may not have ended by cycle 2 does the same.
+        ready = True
+        if self.core.held[group] and self.core.pending[group]:
+            seen = cycle + 2 - self.rebuild_start[group]
+            if seen < REBUILD_SEEN_MIN:
+                ready = False
+            elif seen < REBUILD_SEEN_MAX:
+                self.known[group] = False
+        self.core.group_start(group, ready)
         self._seeded_trace(cycle, cycle + 8)
 
     def _finish_subcarrier(self, cycle):
@@ -958,7 +975,7 @@ class Stream:
                 check = False
             elif self.core.seeded[group]:
                 detected = self.core.detect_subcarrier(group, samples)
-                if offset in TRACKED_OFFSETS:
+                if offset in TRACKED_OFFSETS and not self.core.held[group]:
                     self._track(group, offset, detected, samples)
             # A group of unknown state may still be tracked and rebuilt, with its counter events.
             if not self.known[group] and offset in TRACKED_OFFSETS:
@@ -986,6 +1003,7 @@ class Stream:
                 self.stats["swaps"] += 1
                 self._count("SWAP_COUNT", start + 22, start + UPDATE_WINDOW)
             if info["rebuild"]:
+                self.rebuild_start[group] = start
                 self.stats["rebuilds"] += 1
                 self._unknown("UPDATE_LAT_MAX", start + 22, start + UPDATE_WINDOW)
 
