@@ -43,7 +43,8 @@
       "+test=phase",
       "+test=dmrs_cut",
       "+test=cut",
-      "+test=stall"
+      "+test=stall",
+      "+test=short"
     ]
   },
   "spec": "doc/plan.rst",

@@ -13,6 +13,8 @@ module ingress (
   input  logic         upd_done,
   input  logic [3:0]   upd_group,
   input  logic         upd_bank,
+  input  logic         upd_start,
+  input  logic [3:0]   upd_start_group,
   input  logic         queue_busy,
 
   output logic         bcast_valid,
@@ -103,6 +105,7 @@ module ingress (
   logic       sub_over;
   logic       sub_broken;
   logic       sub_seeded;
+  logic       sub_held;
   logic       sub_tracked;
   logic [1:0] sub_track_index;
   logic       sub_bank;
@@ -111,6 +114,7 @@ module ingress (
 
   // Group state registers
   logic [10:0] pending;
+  logic [10:0] held;
   logic [10:0] active_after;
   logic [10:0] pending_after;
   logic [10:0] update_select;
@@ -120,6 +124,7 @@ module ingress (
   logic        switch_now;
   logic        active_now;
   logic        seeded_now;
+  logic        held_now;
 
   // Classify the registered beat
   logic symbol_beat;
@@ -233,6 +238,7 @@ module ingress (
       sub_over <= 1'b1;
       sub_broken <= 1'b1;
       sub_seeded <= 1'b0;
+      sub_held <= 1'b0;
       sub_tracked <= 1'b0;
       sub_track_index <= 2'd0;
       sub_bank <= 1'b0;
@@ -256,6 +262,7 @@ module ingress (
       end
       if (sub_age == 4'd2) begin
         sub_seeded <= seeded_now;
+        sub_held <= held_now;
       end
     end
   end
@@ -265,6 +272,7 @@ module ingress (
   assign group_action = !rst && sub_age == 4'd2 && sub_offset == 7'd0 && !sub_over;
   assign switch_now = group_action && pending[sub_group];
   assign active_now = active_bank[sub_group] ^ switch_now;
+  assign held_now = held[sub_group] && !switch_now;
 
   // A block cut by this symbol's first beat clears seeded only at the end of
   // this cycle, so mask the old bits here.
@@ -314,26 +322,39 @@ module ingress (
   // engine and the monitor write only inactive banks, so the copy stays good
   // until the group's next switch. The decision is registered at sub_begin to
   // keep the pending lookup off the memory request path.
-  logic       held_valid;
-  logic [3:0] held_group;
+  logic       loaded_valid;
+  logic [3:0] loaded_group;
   logic       fetch_keep;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      held_valid <= 1'b0;
-      held_group <= 4'd0;
+      loaded_valid <= 1'b0;
+      loaded_group <= 4'd0;
       fetch_keep <= 1'b0;
     end else begin
       if (group_action) begin
-        held_valid <= 1'b1;
-        held_group <= sub_group;
+        loaded_valid <= 1'b1;
+        loaded_group <= sub_group;
       end
-      fetch_keep <= (group_action ? sub_group == next_group : held_valid && held_group == next_group)
+      fetch_keep <= (group_action ? sub_group == next_group : loaded_valid && loaded_group == next_group)
                     && (dmrs_start || !pending_after[next_group]);
     end
   end
 
   assign fetch_start = group_action && !fetch_keep;
+
+  // Hold a group from the start of its data rebuild to the switch that
+  // installs it. A short symbol can bring the group's next subcarriers before
+  // the rebuild ends, and their tracking must neither change the channel under
+  // the rebuild nor start a second rebuild into the bank not yet installed.
+  always_ff @(posedge clk) begin
+    if (rst || dmrs_start) begin
+      held <= 11'd0;
+    end else begin
+      held <= (held & ~(switch_now ? group_select : 11'd0))
+            | (upd_start ? 11'd1 << upd_start_group : 11'd0);
+    end
+  end
 
   // Fetch the index set of the active bank
   logic       fetch_sent;
@@ -515,7 +536,7 @@ module ingress (
   logic copy_now;
   logic sample_clk;
 
-  assign copy_now = sub_age == 4'd9 && sub_tracked && !sub_broken && sub_seeded;
+  assign copy_now = sub_age == 4'd9 && sub_tracked && !sub_broken && sub_seeded && !sub_held;
 
   clock_gate u_sample_gate (
     .clk         (clk),
