@@ -726,7 +726,6 @@ class Stream:
         self.mode = "idle"
         self.chain = None
         self.last_tracked = -FOREVER
-        self.last_offset63 = -FOREVER
         self.quiet_until = -1
         self.in_reset = False
         self.stats = {"subcarriers": 0, "broken": 0, "swaps": 0, "rebuilds": 0, "reseeds": 0}
@@ -845,7 +844,6 @@ class Stream:
             raise StimulusError("valid beat at %d outside any symbol" % cycle)
 
     def _begin_symbol(self, cycle, dmrs):
-        previous = dict(self.core.config)
         if dmrs:
             if cycle < self.last_tracked + SETTLE:
                 raise StimulusError("DMRS block at %d too close to tracked traffic" % cycle)
@@ -866,9 +864,6 @@ class Stream:
             self.s = 0
             self.beat = 0
             self.symlen = False
-        if previous != self.core.config:
-            if cycle < self.last_offset63 + UPDATE_WINDOW or cycle < self.last_tracked + 2 * DETECT_LATENCY + 32:
-                raise StimulusError("configuration change at %d while a group update may run" % cycle)
 
     # DMRS block
     def _dmrs_beat(self, cycle, data):
@@ -981,7 +976,6 @@ class Stream:
         self.last_tracked = start
         info = self.core.track_subcarrier(group, offset, detected, samples)
         if offset == TRACKED_OFFSETS[-1]:
-            self.last_offset63 = start
             if info["swap"]:
                 self.stats["swaps"] += 1
                 self._count("SWAP_COUNT", start + 22, start + UPDATE_WINDOW)
