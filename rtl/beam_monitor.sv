@@ -72,6 +72,7 @@ module beam_monitor (
   logic        reseed;
   logic [3:0]  group;
   logic        last_index;
+  logic [11:0] swap_margin;
   logic [3:0]  serial;
   logic [2:0]  part;
   logic [1:0]  read_pipe;
@@ -120,6 +121,7 @@ module beam_monitor (
             reseed <= 1'b0;
             group <= track_group;
             last_index <= track_index == 2'd3;
+            swap_margin <= cfg_swap_margin;
             serial <= serial + 4'd1;
           end
         end
@@ -461,7 +463,7 @@ module beam_monitor (
   // Drop the weakest member; the top entry of kept is never selected
   always_ff @(posedge clk) begin
     if (state == S_DROP) begin
-      swap <= best_found && ({1'b0, best_level} > {1'b0, weak_level} + {1'b0, cfg_swap_margin});
+      swap <= best_found && ({1'b0, best_level} > {1'b0, weak_level} + {1'b0, swap_margin});
       for (int t = 0; t < 7; t++) begin
         kept[4*t +: 4] <= (3'(t) < weak_pos) ? active_set[4*t +: 4] : active_set[4*t + 4 +: 4];
       end

@@ -82,6 +82,7 @@ module chukar #(
   logic          trk_decision;
   logic          trk_done;
   logic [3:0]    trk_group;
+  logic [15:0]   trk_noise;
   logic [127:0]  phase_acc;
   logic [1023:0] before_chan;
   logic [31:0]   before_index;
@@ -329,6 +330,7 @@ module chukar #(
     .x              (lane_result),
     .symbol_start   (symbol_start),
     .cfg_trk_offset (cfg_trk_offset),
+    .cfg_noise      (cfg_noise),
     .dmrs_beat      (dmrs_beat),
     .dmrs_data      (dmrs_data),
     .dmrs_count     (dmrs_count),
@@ -346,6 +348,7 @@ module chukar #(
     .trk_decision   (trk_decision),
     .trk_done       (trk_done),
     .trk_group      (trk_group),
+    .trk_noise      (trk_noise),
     .phase_acc      (phase_acc),
     .before_chan    (before_chan),
     .before_index   (before_index)
@@ -404,6 +407,7 @@ module chukar #(
     .scan_en            (scan_en),
     .trk_done           (trk_done),
     .trk_group          (trk_group),
+    .trk_noise          (trk_noise),
     .trk_decision       (trk_decision),
     .phase_acc          (phase_acc),
     .before_chan        (before_chan),
@@ -413,6 +417,7 @@ module chukar #(
     .mon_reseed         (mon_reseed),
     .active_bank        (active_bank),
     .dmrs_start         (dmrs_start),
+    .dmrs_done          (dmrs_done),
     .cfg_noise          (cfg_noise),
     .chan_req           (upd_chan_req),
     .chan_we            (upd_chan_we),

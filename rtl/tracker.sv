@@ -13,6 +13,7 @@ module tracker (
   input  logic [95:0]   x,
   input  logic          symbol_start,
   input  logic [4:0]    cfg_trk_offset,
+  input  logic [15:0]   cfg_noise,
 
   input  logic          dmrs_beat,
   input  logic [47:0]   dmrs_data,
@@ -34,6 +35,7 @@ module tracker (
   output logic          trk_decision,
   output logic          trk_done,
   output logic [3:0]    trk_group,
+  output logic [15:0]   trk_noise,
   output logic [127:0]  phase_acc,
   output logic [1023:0] before_chan,
   output logic [31:0]   before_index
@@ -63,6 +65,7 @@ module tracker (
   logic        last_index;
   logic        first_pass;
   logic [31:0] index_set;
+  logic [4:0]  gain_offset;
   logic        open_valid;
   logic [3:0]  open_group;
   logic [SYMBOL_DELAY-1:0] symbol_line;
@@ -97,12 +100,16 @@ module tracker (
     end
   end
 
+  // Take the settings of the subcarrier's own symbol. The symbol_start that can
+  // come with track_start loads the next symbol's settings only at this edge.
   always_ff @(posedge clk) begin
     if (accept) begin
       group <= track_group;
       last_index <= track_index == 2'd3;
       first_pass <= !open_valid || open_group != track_group;
       index_set <= cur_index;
+      gain_offset <= cfg_trk_offset;
+      trk_noise <= cfg_noise;
     end
   end
 
@@ -223,7 +230,7 @@ module tracker (
       for (int l = 0; l < 4; l++) begin
         logic signed [9:0] gain;
 
-        gain = signed'({2'b00, exponent}) - signed'({5'b00000, pivot_msb[l]}) - signed'({5'b00000, cfg_trk_offset});
+        gain = signed'({2'b00, exponent}) - signed'({5'b00000, pivot_msb[l]}) - signed'({5'b00000, gain_offset});
         if (gain < 10'sd1) begin
           gain_shift[l] <= 4'd0;
         end else if (gain > 10'sd15) begin

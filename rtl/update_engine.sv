@@ -9,6 +9,7 @@ module update_engine #(
 
   input  logic          trk_done,
   input  logic [3:0]    trk_group,
+  input  logic [15:0]   trk_noise,
   input  logic          trk_decision,
   input  logic [127:0]  phase_acc,
   input  logic [1023:0] before_chan,
@@ -18,6 +19,7 @@ module update_engine #(
   input  logic          mon_reseed,
   input  logic [10:0]   active_bank,
   input  logic          dmrs_start,
+  input  logic          dmrs_done,
   input  logic [15:0]   cfg_noise,
 
   output logic          chan_req,
@@ -721,9 +723,36 @@ module update_engine #(
     end
   end
 
+  // Keep the noise of the tracked symbol and of the DMRS block, because the
+  // settings of a later symbol can be in force by the time the rebuild starts.
+  function automatic logic [15:0] noise_term(logic [15:0] value);
+    return (value == 16'd0) ? 16'd1 : value;
+  endfunction
+
+  logic [15:0] trk_noise_term;
+  logic [15:0] data_noise;
+  logic [15:0] block_noise;
+
+  assign trk_noise_term = noise_term(trk_noise);
+
+  always_ff @(posedge clk) begin
+    if (trk_take) begin
+      data_noise <= trk_noise_term;
+    end
+    if (dmrs_done) begin
+      block_noise <= noise_term(cfg_noise);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (launch) begin
-      noise_q <= (cfg_noise == 16'd0) ? 16'd1 : cfg_noise;
+      if (!data_go) begin
+        noise_q <= block_noise;
+      end else if (trk_take) begin
+        noise_q <= trk_noise_term;
+      end else begin
+        noise_q <= data_noise;
+      end
     end
   end
 

@@ -572,6 +572,7 @@ module monitor_tb #(
     track_start = 1'b0;
     track_group = 4'($urandom);
     track_index = 2'($urandom);
+    cfg_swap_margin = 12'($urandom);
     dmrs_start = 1'b0;
     dmrs_done = 1'b0;
     dmrs_abort = 1'b0;

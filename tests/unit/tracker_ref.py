@@ -493,9 +493,10 @@ def run(scenario, chan, inv):
             cur_index = (payload >> 480) & 0xFFFFFFFF
             index = (payload >> 512) & 3
             group = (payload >> 516) & 15
-            # The offset register is read four cycles after track_start
+            # Use the offset of the subcarrier's own symbol. A symbol_start in the
+            # track_start cycle loads its offset only at the following edge.
             for when, value in offset_changes:
-                if when <= cycle + 4:
+                if when < cycle:
                     offset = value
             tracker.track(cycle, group, index, cur_index, sample_row, x, offset)
             tracked += 1

@@ -29,6 +29,7 @@ module tracker_tb;
   logic [95:0]   x = '0;
   logic          symbol_start = 1'b0;
   logic [4:0]    cfg_trk_offset = 5'd9;
+  logic [15:0]   cfg_noise = 16'h0100;
   logic          dmrs_beat = 1'b0;
   logic [47:0]   dmrs_data = '0;
   logic [8:0]    dmrs_count = '0;
@@ -48,6 +49,7 @@ module tracker_tb;
   logic          trk_decision;
   logic          trk_done;
   logic [3:0]    trk_group;
+  logic [15:0]   trk_noise;
   logic [127:0]  phase_acc;
   logic [1023:0] before_chan;
   logic [31:0]   before_index;
@@ -64,6 +66,7 @@ module tracker_tb;
     .x              (x),
     .symbol_start   (symbol_start),
     .cfg_trk_offset (cfg_trk_offset),
+    .cfg_noise      (cfg_noise),
     .dmrs_beat      (dmrs_beat),
     .dmrs_data      (dmrs_data),
     .dmrs_count     (dmrs_count),
@@ -81,6 +84,7 @@ module tracker_tb;
     .trk_decision   (trk_decision),
     .trk_done       (trk_done),
     .trk_group      (trk_group),
+    .trk_noise      (trk_noise),
     .phase_acc      (phase_acc),
     .before_chan    (before_chan),
     .before_index   (before_index)
@@ -241,11 +245,20 @@ module tracker_tb;
   logic [95:0] x_pending [$];
   int          x_cycle [$];
 
+  logic       offset_load = 1'b0;
+  logic [4:0] offset_staged;
+
   task automatic drive(input int now);
     logic [639:0] payload;
     logic [679:0] head;
     logic [383:0] noise;
     int           kind;
+
+    // Load the offset at the edge after symbol_start, as the registers do
+    if (offset_load) begin
+      cfg_trk_offset = offset_staged;
+      offset_load = 1'b0;
+    end
 
     track_start = 1'b0;
     track_group = 4'($urandom);
@@ -281,7 +294,8 @@ module tracker_tb;
         end
         EV_SYMBOL: begin
           symbol_start = 1'b1;
-          cfg_trk_offset = payload[4:0];
+          offset_staged = payload[4:0];
+          offset_load = 1'b1;
         end
         EV_BEAT: begin
           dmrs_beat = 1'b1;

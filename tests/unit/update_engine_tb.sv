@@ -22,6 +22,7 @@ module update_engine_tb;
   // Engine inputs
   logic          trk_done = 1'b0;
   logic [3:0]    trk_group = 4'd0;
+  logic [15:0]   trk_noise = 16'd256;
   logic          trk_decision = 1'b0;
   logic [127:0]  phase_acc = '0;
   logic [1023:0] before_chan = '0;
@@ -31,7 +32,11 @@ module update_engine_tb;
   logic          mon_reseed = 1'b0;
   logic [10:0]   active_bank = '0;
   logic          dmrs_start = 1'b0;
+  logic          dmrs_done = 1'b0;
   logic [15:0]   cfg_noise = 16'd256;
+
+  // Noise of the current operation, offered only where the engine must take it
+  logic [15:0]   op_noise;
 
   // Engine outputs
   logic          chan_req;
@@ -94,6 +99,7 @@ module update_engine_tb;
     .scan_en          (1'b0),
     .trk_done         (trk_done),
     .trk_group        (trk_group),
+    .trk_noise        (trk_noise),
     .trk_decision     (trk_decision),
     .phase_acc        (phase_acc),
     .before_chan      (before_chan),
@@ -103,6 +109,7 @@ module update_engine_tb;
     .mon_reseed       (mon_reseed),
     .active_bank      (active_bank),
     .dmrs_start       (dmrs_start),
+    .dmrs_done        (dmrs_done),
     .cfg_noise        (cfg_noise),
     .chan_req         (chan_req),
     .chan_we          (chan_we),
@@ -370,6 +377,8 @@ module update_engine_tb;
     end
     phase_acc = {$urandom, $urandom, $urandom, $urandom};
     before_index = $urandom;
+    trk_noise = 16'($urandom);
+    cfg_noise = 16'($urandom);
   endtask
 
   task automatic fail(string message);
@@ -409,6 +418,7 @@ module update_engine_tb;
       if (c == delay_trk) begin
         trk_done = 1'b1;
         trk_group = 4'(group);
+        trk_noise = op_noise;
         before_chan = op[1023:0];
         phase_acc = op[1151:1024];
         before_index = op[1183:1152];
@@ -500,6 +510,13 @@ module update_engine_tb;
     param = int'(op[1279:1264]);
     first_upd = upd_count;
     groups = (code == OP_CHAIN_ABANDON) ? param + 1 : 11;
+
+    // End the block with its noise in force, then change it
+    cfg_noise = op_noise;
+    dmrs_done = 1'b1;
+    tick();
+    dmrs_done = 1'b0;
+    cfg_noise = 16'($urandom);
     for (int g = 0; g < groups; g++) begin
       tick(delay_mon);
       if (code == OP_CHAIN_ABANDON) begin
@@ -696,7 +713,8 @@ module update_engine_tb;
       op = ops[i];
       code = int'(op[1231:1224]);
       active_bank = op[1210:1200];
-      cfg_noise = op[1199:1184];
+      op_noise = op[1199:1184];
+      scramble_snapshot();
       first_upd = upd_count;
       first_overrun = overrun_count;
       case (code)
