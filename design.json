@@ -40,7 +40,8 @@
       "+test=dmrs_close",
       "+test=apb_live",
       "+test=swap",
-      "+test=phase"
+      "+test=phase",
+      "+test=settings"
     ]
   },
   "spec": "doc/plan.rst",
