@@ -44,7 +44,8 @@
       "+test=dmrs_cut",
       "+test=cut",
       "+test=stall",
-      "+test=short"
+      "+test=short",
+      "+test=settings"
     ]
   },
   "spec": "doc/plan.rst",
