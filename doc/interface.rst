@@ -152,15 +152,18 @@ Broken input
      - Outcome
    * - ``beam_valid`` low between the first and the eighth beat of a subcarrier
      - The subcarrier is broken. Framing continues by beat count.
-   * - ``beam_first`` or ``beam_dmrs`` on beat 1 to 7 of a data subcarrier
+   * - ``beam_first`` on beat 1 to 7 of a data subcarrier
      - The subcarrier is broken. ``beam_first`` starts a new symbol or block with that beat.
+   * - ``beam_dmrs`` without ``beam_first`` on any beat of a data subcarrier
+     - The subcarrier is broken. The beat counts.
    * - Subcarrier 792 or later of a data symbol
      - Broken, and STATUS.SYMLEN is set
    * - ``beam_first`` before subcarrier 792 of a data symbol
      - STATUS.SYMLEN is set. The new symbol starts.
    * - A DMRS block interrupted before its 352nd beat
      - STATUS.DMRS_BROKEN is set, every group becomes unseeded, and no rebuild is queued. Further
-       ``beam_dmrs`` beats are ignored until the next ``beam_first``.
+       ``beam_dmrs`` beats are ignored until the next ``beam_first``. A ``beam_first`` that interrupts
+       the block starts the next symbol or block with that beat.
    * - A data symbol that starts while the rebuilds after a DMRS block still run
      - STATUS.DMRS_GAP is set. A group whose rebuild has not ended by its first subcarrier keeps its
        previous filter, or outputs zeros if it was never seeded. Data rebuilds are dropped until the chain
@@ -234,8 +237,9 @@ Any other address completes with ``apb_pslverr`` and reads zero.
 
 NOISE, TRK_OFFSET and SWAP_MARGIN are staged. A write lands in the staged copy, which a read returns at
 once. The stream takes the staged values at the next ``beam_first`` after the write has completed, so a
-symbol never runs with mixed settings. A write to a read-only register other than the clearing counters
-has no effect and completes without error. If an event and a clearing write meet in the same cycle, the
+symbol never runs with mixed settings. The tracker, the monitor and the rebuild that follow a tracked
+subcarrier use the settings of the symbol that carried it, and a reseed uses those of its DMRS block. A
+write to a read-only register other than the clearing counters has no effect and completes without error. If an event and a clearing write meet in the same cycle, the
 event wins: the flag or the count of one stays set.
 
 Access timing
@@ -243,8 +247,11 @@ Access timing
 
 The registers are held in the ``clk`` domain, so every access crosses a four-phase request and
 acknowledge handshake. An access starts on ``apb_psel`` (``apb_penable`` is not needed to start it) and
-takes 8 to 10 ``pclk`` cycles, setup phase included. Accesses never overlap, so their order on the bus is
-the order in which they take effect. A write to NOISE, TRK_OFFSET or SWAP_MARGIN changes the staged copy on
+takes 8 to 10 ``pclk`` cycles, setup phase included. An access that completes with ``apb_pslverr``
+because of a core reset takes 2 to 10 cycles. An access that is held after ``presetn`` and then served
+completes on the 13th or 14th ``pclk`` edge after the release, so it takes 12 to 13 cycles when it starts
+in the first cycle after the release. Accesses never overlap, so their order on the bus is the order in
+which they take effect. A write to NOISE, TRK_OFFSET or SWAP_MARGIN changes the staged copy on
 the ``clk`` edge that raises the acknowledge. A ``beam_first`` in that same cycle still loads the old value.
 
 A misaligned address, or any address above 0x020, completes with ``apb_pslverr`` and reads zero.
@@ -275,8 +282,10 @@ Resets
        ``apb_pready`` low and then served normally, so an access in the first ``pclk`` cycle after the
        release is served.
    * - Both together
-     - Both domains return to their reset state. An access in the first ``pclk`` cycle after the release
-       completes with ``apb_pslverr`` while the core side is still seen in reset, as for ``rst_n`` alone.
+     - Both domains return to their reset state. An access that starts while ``presetn`` is low, or in the
+       wait after it, is held with ``apb_pready`` low. It then completes with ``apb_pslverr`` if the core
+       is in reset or in the two to three ``pclk`` cycles after, and is otherwise served. When both resets
+       are released together, an access in the first ``pclk`` cycle after the release is served.
 
 Each reset must be held for at least 80 ns with both clocks running. It is synchronized by two plain flops
 of its own clock, so the domain enters reset two to three of its clock edges after the reset falls and
