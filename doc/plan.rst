@@ -148,7 +148,8 @@ port. The fixed schedule below gives a constant detection latency of 24 cycles.
      - ``sym_valid`` at the east port register
 
 Beats are counted only while ``beam_valid`` is high. A subcarrier is broken when ``beam_valid`` drops
-inside it, when ``beam_first`` or ``beam_dmrs`` appears inside it, or when it is subcarrier 792 or later.
+inside it, when ``beam_first`` appears inside it or ``beam_dmrs`` on any of its beats, or when it is
+subcarrier 792 or later.
 A broken subcarrier still leaves at cycle 24 with zero data, so the latency stays constant. The tracker
 and the beam monitor skip it, and a sticky status bit and a counter record it. Framing continues by beat
 count after a gap and restarts at the next ``beam_first``.
@@ -192,11 +193,11 @@ CORDIC and updates the group's averages: avg\ :sub:`b` += (min(|y\ :sub:`b`|, 40
 (floor shift).
 
 After offset 63 it writes the inactive bank's index set. It starts from the active set A. The candidates
-are the beams outside A that neighbour a member of A (index plus or minus one). If the strongest candidate
-u (ties to the lower index) exceeds the weakest member w of A (ties to the lower index) by more than
-SWAP_MARGIN, the new set is A without w and with u, sorted. Otherwise the new set equals A. The set is
-written in every case, so the bank that the rebuild fills never holds a stale set, and the rebuild waits
-for this write.
+are the beams outside A that neighbour a member of A (index plus or minus one within 0 to 15, so beams 0
+and 15 are not neighbours). If the strongest candidate u (ties to the lower index) exceeds the weakest
+member w of A (ties to the lower index) by more than SWAP_MARGIN, the new set is A without w and with u,
+sorted. Otherwise the new set equals A. The set is written in every case, so the bank that the rebuild
+fills never holds a stale set, and the rebuild waits for this write.
 
 After a complete DMRS block the monitor reseeds every group in order. It reads the four channel rows, sets
 avg\ :sub:`b` = min(4095, (sum\ :sub:`l` |H[b][l]|) >> 4), selects the eight strongest beams (ties to
@@ -212,12 +213,13 @@ Phase
    The detected phase of layer *l* is phi\ :sub:`l` = angle(c\ :sub:`l`), detected symbol against decision.
    The phase that the tracker's corrections have already put into the channel is theta\ :sub:`l` =
    angle(sum\ :sub:`k` conj(H\ :sub:`before`\ [k][l]) H[k][l]) over the snapshot's beams. The residual is
-   r\ :sub:`l` = phi\ :sub:`l` - theta\ :sub:`l`. The sum is scaled down by the smallest shift that brings
-   both parts into 18 bits before the vectoring.
+   r\ :sub:`l` = phi\ :sub:`l` - theta\ :sub:`l`. The sum is scaled down by the smallest arithmetic shift
+   (no rounding) that brings both parts into 18 bits before the vectoring.
 Gram matrix
    A\ :sub:`ij` = sum\ :sub:`k` conj(Hs[k][i]) Hs[k][j] over the eight selected beams, plus NOISE << 8 on
    the diagonal. nG is the smallest shift that brings the largest diagonal entry below 2^17, and
-   g = A >> nG. By the Cauchy-Schwarz inequality the off-diagonal entries then fit too.
+   g = A >> nG. By the Cauchy-Schwarz inequality the off-diagonal entries then fit too. Only the entries
+   with i <= j are formed and shifted, and g\ :sub:`ji` is the conjugate of g\ :sub:`ij`.
 LDL
    For j = 0..3 and k < j: V\ :sub:`jk` = sat\ :sub:`18`\ (rnd(L\ :sub:`jk` D\ :sub:`k`, 14)),
    D\ :sub:`j` = clamp(g\ :sub:`jj` - rnd(sum Re(V\ :sub:`jk` conj(L\ :sub:`jk`)), 14), 1, 2^17 - 1).
@@ -228,15 +230,16 @@ Inverse
    M = L^-1 with M\ :sub:`ij` = sat\ :sub:`18`\ (-(L\ :sub:`ij` + rnd(sum\ :sub:`j<k<i` L\ :sub:`ik`
    M\ :sub:`kj`, 14))). With pmin the smallest pivot exponent, r\ :sub:`k` = rnd(q\ :sub:`k`, p\ :sub:`k` -
    pmin), U\ :sub:`ki` = sat\ :sub:`18`\ (rnd(M\ :sub:`ki` r\ :sub:`k`, 16)) and P\ :sub:`ij` =
-   sat\ :sub:`18`\ (rnd(sum\ :sub:`k>=max(i,j)` conj(U\ :sub:`ki`) M\ :sub:`kj`, 14)). The exponent
-   E = pmin + nG goes with P.
+   sat\ :sub:`18`\ (rnd(sum\ :sub:`k>=max(i,j)` conj(U\ :sub:`ki`) M\ :sub:`kj`, 14)). P is formed for
+   i <= j with the imaginary part of P\ :sub:`ii` dropped, and P\ :sub:`ji` is the conjugate of
+   P\ :sub:`ij`. The exponent E = pmin + nG goes with P.
 Filter
    W[l][k] = sat\ :sub:`16`\ (rnd(sum\ :sub:`m` P[l][m] conj(Hs[k][m]), E - 11)).
 Rotation
    Filter row *l* is turned by -r\ :sub:`l` and every channel entry of layer *l* by +r\ :sub:`l`, both in
-   the CORDIC. Turning the filter row by minus the detected phase and the channel column by plus it keeps
-   the stored channel and the filter consistent, and taking only the residual avoids correcting twice
-   the phase that the tracker has already absorbed.
+   the CORDIC. The turned values are saturated to 16 bits. Turning the filter row by minus the detected
+   phase and the channel column by plus it keeps the stored channel and the filter consistent, and taking
+   only the residual avoids correcting twice the phase that the tracker has already absorbed.
 Write
    The weights go to bank tb, the inverse to the inverse row, the channel rows back to the channel
    memory. The group becomes pending.
@@ -299,7 +302,7 @@ guard bits. All three updates of an iteration use the old values.
      - z >= 0: x -= y >> i, y += x >> i, z -= ATAN[i]
      - sat\ :sub:`18`\ (rnd(x 19898, 18)), likewise y. The input turns counter-clockwise.
    * - Division
-     - y = 2^16, q = 0, x = d in [2^16, 2^17)
+     - y = 2^16, q = 0, x = d in [2^16, 2^17), without guard bits
      - y >= 0: y -= d >> i, q += 2^16 >> i
      - q, about 2^32 / d
 
