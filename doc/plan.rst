@@ -276,7 +276,7 @@ rebuild with two lanes ends at most 347 cycles after that decision in the update
 grants withheld at random. The bench
 prints the largest figure of every run as ``FIGURE update_latency_cycles``. With one lane the same schedule
 takes about 463 cycles, so one lane is not used. A reseed takes about 140 cycles a group in the monitor,
-and the whole chain after a DMRS block ends about 2,950 cycles after the block.
+and the whole chain after a DMRS block ends about 3,220 cycles after the block's last beat.
 
 CORDIC
 ------
@@ -318,8 +318,9 @@ is stored as h << 4.
 The first beat clears every pending bit and the phase accumulators, and abandons any update or reseed in
 flight. A block is complete when all 352 beats come on consecutive cycles. Only then is the reseed chain
 queued: for each group in order the monitor reseeds it and the engine rebuilds it. A group becomes seeded
-at the bank switch that installs its first rebuild after the block. The chain takes about 11 x 300 cycles,
-so the next data symbol must start at least 4,224 cycles (11 x 384) after the block's last beat.
+at the bank switch that installs its first rebuild after the block. The next data symbol must start at
+least 4,224 cycles (11 x 384) after the block's last beat, which leaves margin over the length of the
+chain given under `Update engine`_.
 
 A block that is interrupted (``beam_valid`` or ``beam_dmrs`` drops, or ``beam_first`` returns) is flagged,
 clears every seeded bit and queues nothing. DMRS beats are then ignored until the next ``beam_first``.
