@@ -239,8 +239,9 @@ NOISE, TRK_OFFSET and SWAP_MARGIN are staged. A write lands in the staged copy, 
 once. The stream takes the staged values at the next ``beam_first`` after the write has completed, so a
 symbol never runs with mixed settings. The tracker, the monitor and the rebuild that follow a tracked
 subcarrier use the settings of the symbol that carried it, and a reseed uses those of its DMRS block. A
-write to a read-only register other than the clearing counters has no effect and completes without error. If an event and a clearing write meet in the same cycle, the
-event wins: the flag or the count of one stays set.
+write to a read-only register other than the clearing counters has no effect and completes without error.
+If an event and a clearing write meet in the same cycle, the event wins: the flag or the count of one
+stays set.
 
 Access timing
 -------------

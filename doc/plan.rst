@@ -277,7 +277,7 @@ rebuild with two lanes ends at most 347 cycles after that decision in the update
 grants withheld at random. The bench
 prints the largest figure of every run as ``FIGURE update_latency_cycles``. With one lane the same schedule
 takes about 463 cycles, so one lane is not used. A reseed takes about 140 cycles a group in the monitor,
-and the whole chain after a DMRS block ends about 3,220 cycles after the block's last beat.
+and the whole chain after a DMRS block ends 3,183 to 3,300 cycles after the block's last beat.
 
 CORDIC
 ------
