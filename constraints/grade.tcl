@@ -32,6 +32,9 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay $grade_late_memory [get_lib_cells */fakeram7_*]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
 
-# Limit transitions
+# Limit transitions: 70 ps on data nets and 45 ps on clock nets at SS. OpenSTA looks the clock-path
+# limit up only at ideal clock pins, which it does not check, so once the clocks are propagated it holds
+# no pin to 45 ps. The flow's clock split holds every clock net pin to it on the routed wires instead, and
+# make report-physical checks it.
 set_max_transition 70 [current_design]
 set_max_transition -clock_path 45 [all_clocks]

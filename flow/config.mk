@@ -46,7 +46,8 @@ export MACRO_ROWS_HALO_Y       = 2
 export PDN_TCL                 = flow/pdn.tcl
 export POST_PDN_TCL            = flow/pdn_check.tcl
 # One VDD and VSS pair of M9 straps every 14.4 um, the pairs centered on the core, so that every memory
-# and every channel or bay between memories has a pair (doc/plan.rst, Power grid)
+# and every channel or bay between memories has a pair, and a second pair midway between every two for
+# the drop (the specification, Power grid)
 export PDN_STRAP_PITCH         = 14.4
 export PDN_STRAP_OFFSET        = 4.5
 export FASTROUTE_TCL           = flow/fastroute.tcl

@@ -95,23 +95,23 @@ $pclk_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2 * [$block ge
 $pclk_buffer setPlacementStatus PLACED
 eco_log "pclk: port buffer placed at [$pclk_buffer getLocation]"
 
-# Split the clock nets whose load pins are slow (flow/clock_split.tcl): at clock pins over 40 ps (the
-# clock slew limit is 45 ps at TT, and the routed slews at SS ran about 2 ps above those at TT in full-05),
-# at buffer inputs over 55 ps (limit 70 ps at SS). A split makes every sink below the net earlier, which
-# can widen the skew, so the clock pin limit leaves out the nets that were never near 45 ps: at 38 ps the
-# ECO also split two register leaf nets at 38.5 and 39.3 ps whose worst pins sign-off had put at 36.4 and
-# 35.5 ps at TT after the third ECO. The first pass reads the extraction of the routed
-# wires; the second reads the estimate of every net that the first changed, so that the nets above the
-# copies are checked with the copies' load.
+# Split the clock nets whose load pins are slow (flow/clock_split.tcl). Every pin of a clock net must
+# stay within 45 ps at SS, and each limit here leaves 5 ps for the ECO's own route: 40 ps at clock pins
+# and at tree buffer inputs alike, at the timer's slowest corner. The first pass reads the extraction of
+# the routed wires. The later ones time every net from its placement estimate: a net that feeds new copies
+# keeps its name, and its extraction holds no wire to them, so with the extraction read its copies' inputs
+# were timed as if they sat at its driver (full-06 routed one of them at 67.6 ps after an estimate under
+# 55 ps).
 source flow/clock_split.tcl
 set clock_split_sink_limit 40
-set clock_split_buffer_limit 55
-for {set pass 1} {$pass <= 2} {incr pass} {
-  if {$pass > 1} {
+set clock_split_buffer_limit 40
+for {set pass 1} {$pass <= 3} {incr pass} {
+  if {$pass == 1} {
+    dict for {corner file} $eco_spef {
+      read_spef -corner $corner $file
+    }
+  } else {
     estimate_parasitics -placement
-  }
-  dict for {corner file} $eco_spef {
-    read_spef -corner $corner $file
   }
   eco_log "clock split pass $pass"
   if {$pass == 1} {

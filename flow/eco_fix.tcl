@@ -50,13 +50,14 @@ global_route -start_incremental
 # Clock nets over the split limits, with the first ECO's limits and passes (flow/eco.tcl)
 source flow/clock_split.tcl
 set clock_split_sink_limit 40
-set clock_split_buffer_limit 55
-for {set pass 1} {$pass <= 2} {incr pass} {
-  if {$pass > 1} {
+set clock_split_buffer_limit 40
+for {set pass 1} {$pass <= 3} {incr pass} {
+  if {$pass == 1} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
+  } else {
     estimate_parasitics -placement
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
   }
   eco_log "clock split pass $pass"
   if {$pass == 1} {

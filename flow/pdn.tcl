@@ -17,12 +17,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # M8 pads of the other net's stacks, which broke the 40 nm M8 spacing 268 times (full-04).
 add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 5.59 -pitch 11.34 -offset 2.565
 
-# Build one VDD and VSS pair of vertical M9 straps every PDN_STRAP_PITCH. Every via stack crosses M3 to
-# M7, so the pitch sets both the rails' drop between stacks and the tracks that the grid takes.
+# Build one VDD and VSS pair of vertical M9 straps every PDN_STRAP_PITCH, and a second pair midway
+# between every two. Every via stack crosses M3 to M7, so the spacing of the pairs sets both the rails'
+# drop between stacks and the tracks that the grid takes. The macro placement follows the first set of
+# pairs, so each macro lies under a whole pair of it.
 set strap_width 0.8
 set strap_spacing 1.2
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
   -pitch $::env(PDN_STRAP_PITCH) -offset $::env(PDN_STRAP_OFFSET)
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
+  -pitch $::env(PDN_STRAP_PITCH) -offset [expr {$::env(PDN_STRAP_OFFSET) + $::env(PDN_STRAP_PITCH) / 2}]
 
 # Stack vias from the M9 straps down to the rails. Two columns of cuts keep most of the vertical tracks
 # under each strap free, and the cut pitch keeps V6 and V8 apart as the rule deck wants.

@@ -58,6 +58,7 @@ set insertion_limit [setting INSERTION_LIMIT 350]
 set trunk_minimum [setting TRUNK_MINIMUM 90]
 set slvt_limit [setting SLVT_LIMIT 25]
 set hold_limit [setting HOLD_LIMIT 8]
+set clock_slew_limit [setting CLOCK_SLEW_LIMIT 45]
 set utilization_limit [setting UTILIZATION_LIMIT 70]
 
 # Find the inputs
@@ -536,6 +537,49 @@ foreach clock $clocks {
       puts [format "Insertion delay %s at %s: %.1f ps" $clock $corner $latest]
     }
   }
+}
+
+# Check the slew at every pin of the clock nets at SS: tree buffers and inverters, clock gates, memory
+# and register clock pins. OpenSTA applies the SDC's clock-path transition limit to no pin once clocks
+# are propagated, so neither the flow's repairs nor sign-off's electrical check hold these pins to it.
+# The SS slew is the larger of the two corners' at every pin.
+step "Timing the slew at the pins of [expr {[llength $upper_nets] + [llength $leaf_nets]}] clock nets at SS"
+set ps [sta::time_sta_ui 1e-12]
+set clock_pins 0
+set clock_over {}
+set worst_clock_slew ""
+set worst_clock_pin ""
+set untimed {}
+foreach net [concat $upper_nets $leaf_nets] {
+  foreach iterm [$net getITerms] {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      lappend untimed $name
+      continue
+    }
+    set slew [expr {[get_property $pin slew_max] / $ps}]
+    incr clock_pins
+    if {$worst_clock_slew eq "" || $slew > $worst_clock_slew} {
+      set worst_clock_slew $slew
+      set worst_clock_pin $name
+    }
+    if {$slew > $clock_slew_limit} {
+      lappend clock_over [list $slew $name]
+    }
+  }
+}
+foreach item [lrange [lsort -real -decreasing -index 0 $clock_over] 0 9] {
+  puts [format "  clock pin over the limit: %.1f ps %s" {*}$item]
+}
+if {[llength $untimed]} {
+  check "clock net slew SS" "" <= $clock_slew_limit ps \
+    "[llength $untimed] clock net pins not found by the timer ([lrange $untimed 0 2])"
+} elseif {!$clock_pins} {
+  check "clock net slew SS" "" <= $clock_slew_limit ps "no clock net pin"
+} else {
+  check "clock net slew SS" $worst_clock_slew <= $clock_slew_limit ps \
+    [format "%s; %d of %d pins over, %s" $worst_clock_pin [llength $clock_over] $clock_pins $parasitics]
 }
 
 finish

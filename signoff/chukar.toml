@@ -142,3 +142,9 @@ built = "build/chukar/views/chukar.lef"
 [[rebuilt]]
 committed = "views/chukar_*.lib"
 built = "build/chukar/views/chukar_*.lib"
+
+# the block's share of the 3% static drop on each rail: 1% (7 mV), the rest is the top level's (the
+# specification, Power grid). The locked limit is the whole 3%, which no [limits] entry may restate.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
