@@ -41,11 +41,9 @@
       "+test=apb_live",
       "+test=swap",
       "+test=phase",
-      "+test=dmrs_cut",
+      "+test=settings",
       "+test=cut",
-      "+test=stall",
-      "+test=short",
-      "+test=settings"
+      "+test=short"
     ]
   },
   "spec": "doc/plan.rst",

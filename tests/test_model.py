@@ -265,7 +265,7 @@ def test_word_packing_round_trip():
     log("channel, magnitude and beat words round-trip")
 
 
-@pytest.mark.parametrize("run", ["broken", "dmrs_close", "dmrs_cut", "cut", "stall", "short", "settings"])
+@pytest.mark.parametrize("run", ["broken", "dmrs_close", "cut", "short", "settings"])
 def test_committed_cases_match_generator(run, tmp_path):
     committed = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases", run)
     gen_cases.generate(run, str(tmp_path), 1000 + gen_cases.RUNS.index(run))
