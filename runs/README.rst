@@ -348,3 +348,16 @@ gates, OCV and uncertainty. WNS and TNS are setup figures of the ``func`` mode o
      - 0 (router); sign-off's DRC passes
      - 26,271
      - ``full-06.rst``
+   * - function-03
+     - 3dbeecd
+     - RTL (function checks): the repairs of five faults found at the ports, their tests (bench runs
+       ``cut``, ``short`` and ``settings``, the engine's unit bench) failing on the frozen RTL and passing
+       on the repaired one; design, bench, coverage and mutants pass (27 of 30 and 17 of 20 caught)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``function-03.rst``
