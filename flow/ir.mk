@@ -5,8 +5,9 @@ IR_OUTPUT   ?= $(FLOW_WORK_HOME)/reports
 IR_SUPPLY   ?= 0.7
 IR_DIE_AREA ?= $(or $(DIE_AREA),0 0 303.264 189.540)
 IR_TILE     ?= 1.5
-# Drop limit of the specification, in % of the supply. Both rails share this colour scale.
-IR_LIMIT    ?= 3
+# The block's share of the specification's drop limit, in % of the supply (the specification, Power
+# grid). Both rails share this colour scale.
+IR_LIMIT    ?= 1
 
 .PHONY: ir-map
 
