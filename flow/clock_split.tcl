@@ -185,12 +185,18 @@ proc clock_split_net {block net count} {
   }
   set copies 0
   set k 0
+  set suffix 0
   foreach cluster $clusters {
     if {$k == $nearest} {
       incr k
       continue
     }
-    set copy_name "[$driver_inst getName]_split$k"
+    # Number the copy past those of an earlier pass on the same net
+    while {[$block findInst "[$driver_inst getName]_split$suffix"] ne "NULL" ||
+           [$block findNet "${name}_split$suffix"] ne "NULL"} {
+      incr suffix
+    }
+    set copy_name "[$driver_inst getName]_split$suffix"
     set copy [odb::dbInst_create $block $master $copy_name]
     if {$copy eq "NULL"} {
       error "clock_split: cannot create $copy_name"
@@ -198,9 +204,9 @@ proc clock_split_net {block net count} {
     foreach {mterm feed} $feeds {
       [$copy findITerm [$mterm getName]] connect $feed
     }
-    set copy_net [odb::dbNet_create $block "${name}_split$k"]
+    set copy_net [odb::dbNet_create $block "${name}_split$suffix"]
     if {$copy_net eq "NULL"} {
-      error "clock_split: cannot create net ${name}_split$k"
+      error "clock_split: cannot create net ${name}_split$suffix"
     }
     $copy_net setSigType CLOCK
     if {[$net getNonDefaultRule] ne "NULL"} {
@@ -234,6 +240,24 @@ proc clock_split_net {block net count} {
   return $copies
 }
 
+# Whether a cell is fed from a port within the given number of nets upstream
+proc clock_split_near_port {inst depth} {
+  foreach iterm [$inst getITerms] {
+    set feed [$iterm getNet]
+    if {![$iterm isInputSignal] || $feed eq "NULL"} {
+      continue
+    }
+    if {[llength [$feed getBTerms]]} {
+      return 1
+    }
+    if {$depth > 1 && [$feed getFirstOutput] ne "NULL" &&
+        [clock_split_near_port [[$feed getFirstOutput] getInst] [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Select and split. Each net gets one cluster for every limit its worst slew reaches, at most
 # max_clusters. Returns the number of driver copies placed.
 proc clock_split {block sink_limit buffer_limit max_clusters} {
@@ -243,6 +267,14 @@ proc clock_split {block sink_limit buffer_limit max_clusters} {
   set copies 0
   foreach item [lsort -real -decreasing -index 1 $selected] {
     lassign $item net worst limit
+    # Leave the top of the tree alone: the three nets below each clock port. A copy of a net's driver
+    # loads the net that feeds it, so the splits climb the tree pass by pass, and a port's net cannot be
+    # split in turn (on the full-06 tree database the top nets then took 63 to 77 ps).
+    if {[clock_split_near_port [[$net getFirstOutput] getInst] 3]} {
+      clock_split_log [format "%s: worst load pin %.1f ps (limit %.1f), left alone, its driver is fed from the port" \
+        [$net getName] $worst $limit]
+      continue
+    }
     set count [expr {min($max_clusters, max(2, int(ceil($worst / $limit))))}]
     clock_split_log [format "%s: worst load pin %.1f ps (limit %.1f), %d clusters" [$net getName] $worst \
       $limit $count]
@@ -250,4 +282,51 @@ proc clock_split {block sink_limit buffer_limit max_clusters} {
   }
   clock_split_log "$copies driver copies placed"
   return $copies
+}
+
+# Upsize the buffer that drives a single load pin, which no split can serve (a memory's own clock
+# driver), where its output or the load pin is slow: a buffer under BUFx16f becomes the BUFx16f of its
+# threshold voltage. Returns the number resized.
+proc clock_upsize {block sink_limit buffer_limit} {
+  set ps [sta::time_sta_ui 1e-12]
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+      set iterm
+    }]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set load [lindex $loads 0]
+    set driver_inst [[$net getFirstOutput] getInst]
+    set name [[$driver_inst getMaster] getName]
+    if {![regexp {^BUFx(\d+)[a-z]*_ASAP7_75t_(\w+)$} $name -> size vt] || $size >= 16} {
+      continue
+    }
+    set slew 0.0
+    foreach iterm [list $load [$net getFirstOutput]] {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} {
+        error "clock_upsize: no timer pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      set slew [expr {max($slew, [get_property $pin slew_max] / $ps)}]
+    }
+    set limit [expr {[clock_split_is_buffer [[$load getInst] getMaster]] ? $buffer_limit : $sink_limit}]
+    if {$slew <= $limit} {
+      continue
+    }
+    set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt]
+    if {$master eq "NULL" || ![$driver_inst swapMaster $master]} {
+      error "clock_upsize: cannot make [$driver_inst getName] a BUFx16f_ASAP7_75t_$vt"
+    }
+    clock_split_log [format "%s: %.1f ps to %s/%s (limit %.1f), %s becomes BUFx16f_ASAP7_75t_%s" [$net getName] \
+      $slew [[$load getInst] getName] [[$load getMTerm] getName] $limit [$driver_inst getName] $vt]
+    incr resized
+  }
+  clock_split_log "$resized single-load clock drivers resized"
+  return $resized
 }

@@ -101,11 +101,13 @@ eco_log "pclk: port buffer placed at [$pclk_buffer getLocation]"
 # the routed wires. The later ones time every net from its placement estimate: a net that feeds new copies
 # keeps its name, and its extraction holds no wire to them, so with the extraction read its copies' inputs
 # were timed as if they sat at its driver (full-06 routed one of them at 67.6 ps after an estimate under
-# 55 ps).
+# 55 ps). Each split loads the net above it, so the passes climb the tree, and the three nets below each
+# clock port are left alone (flow/clock_split.tcl). A memory's own clock driver has one load, which no
+# split serves, so it is upsized after the passes.
 source flow/clock_split.tcl
 set clock_split_sink_limit 40
 set clock_split_buffer_limit 40
-for {set pass 1} {$pass <= 3} {incr pass} {
+for {set pass 1} {$pass <= 4} {incr pass} {
   if {$pass == 1} {
     dict for {corner file} $eco_spef {
       read_spef -corner $corner $file
@@ -124,6 +126,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     break
   }
 }
+
+# Upsize the drivers of single slow clock pins, which no split serves, timed as the last pass left them
+if {$pass > 1} {
+  estimate_parasitics -placement
+}
+clock_upsize $block $clock_split_sink_limit $clock_split_buffer_limit
 
 # Parasitics. Every net that a repair creates or changes loses its extracted parasitics; with nothing
 # behind the extraction the timer fell back to wire load models for them (EST-0027), so that the second

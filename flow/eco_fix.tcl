@@ -51,7 +51,7 @@ global_route -start_incremental
 source flow/clock_split.tcl
 set clock_split_sink_limit 40
 set clock_split_buffer_limit 40
-for {set pass 1} {$pass <= 3} {incr pass} {
+for {set pass 1} {$pass <= 4} {incr pass} {
   if {$pass == 1} {
     foreach corner {slow fast} {
       read_spef -corner $corner $spef
@@ -73,6 +73,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     break
   }
 }
+
+# Upsize the drivers of single slow clock pins, which no split serves, timed as the last pass left them
+if {$pass > 1} {
+  estimate_parasitics -placement
+}
+clock_upsize $block $clock_split_sink_limit $clock_split_buffer_limit
 
 # Parasitics: the placement estimate for every net, then the extraction over each routed net, so that
 # only the nets that a repair changes keep an estimate (flow/eco.tcl)
