@@ -6,9 +6,8 @@
 # timed without their wire. This step extracts the routed wires as the ECO does, and chooses the cells of
 # each setup path under ECO_VT_MARGIN ps (5 unless set) to move from the LVT or RVT to the SLVT variant
 # of the same cell, worst path first. The variants share their footprint and pins, so every wire stays as
-# routed. Registers, clock gates and clock tree cells are left alone. Paths left under 1 ps of hold are
-# then mended by slower variants (below). Hold is reported after the swaps at both corners; the step fails
-# if the swaps leave a hold miss that was not there before.
+# routed. Registers, clock gates and clock tree cells are left alone. Hold is reported after the swaps at
+# both corners; the step fails if the swaps leave a hold miss that was not there before.
 #
 # The extraction changes how the database stores its wires: a database written after it lost M2 patches
 # and 15 wires in the GDS (47,677 V1 enclosure markers at sign-off). So this session writes no database,
@@ -171,86 +170,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 set swapped [expr {$swapped + $slew_swapped}]
-
-# Hold on the routed wires. The route detours a few of the nets that the ECO's hold repair timed from
-# their placement: full-07's left a scan link at -2.0 ps at FF in this view, and sign-off found it at
-# -1.1 ps in shift mode. A data-path cell of each path under ECO_VT_HOLD ps of hold (1 unless set) moves
-# to its next slower variant (SLVT to LVT, LVT to RVT), registers included, where the worst setup slack
-# through the cell stays above ECO_VT_HOLD_SETUP ps (20 unless set). The variants share their footprint,
-# so no wire changes.
-if {![info exists ::env(ECO_VT_HOLD)] || $::env(ECO_VT_HOLD) eq ""} {
-  set ::env(ECO_VT_HOLD) 1
-}
-if {![info exists ::env(ECO_VT_HOLD_SETUP)] || $::env(ECO_VT_HOLD_SETUP) eq ""} {
-  set ::env(ECO_VT_HOLD_SETUP) 20
-}
-proc eco_vt_slower {master_name} {
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master_name -> stem vt]} {
-    return ""
-  }
-  set slower "${stem}[expr {$vt eq "SL" ? "L" : "R"}]"
-  if {[[ord::get_db] findMaster $slower] eq "NULL"} {
-    return ""
-  }
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $slower]} {
-      return ""
-    }
-  }
-  return $slower
-}
-set hold_margin [expr {$::env(ECO_VT_HOLD) * $ps}]
-set hold_setup [expr {$::env(ECO_VT_HOLD_SETUP) * $ps}]
-set hold_swapped 0
-for {set round 1} {$round <= 10} {incr round} {
-  set paths [sta::find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
-               -slack_max $hold_margin -sort_by_slack]
-  if {![llength $paths]} {
-    break
-  }
-  set changed 0
-  foreach path $paths {
-    # One cell a path and round: the one with the most setup slack
-    set best ""
-    set best_slack 0
-    foreach pin [[$path path] pins] {
-      if {[$pin is_top_level_port] || [$pin instance] eq "NULL" || ![$pin is_driver]} {
-        continue
-      }
-      set db_inst [sta::sta_to_db_inst [$pin instance]]
-      set name [[$db_inst getMaster] getName]
-      if {[string match {ICG*} $name] || [string match {clkbuf*} [$db_inst getName]] || [$db_inst isBlock]} {
-        continue
-      }
-      if {[eco_vt_slower $name] eq ""} {
-        continue
-      }
-      set slack [get_property $pin slack_max]
-      if {$slack > $hold_setup && ($best eq "" || $slack > $best_slack)} {
-        set best $db_inst
-        set best_slack $slack
-      }
-    }
-    if {$best eq ""} {
-      eco_vt_log "hold: [get_full_name [$path pin]] [format %.1f [expr {[$path slack] / $ps}]] ps, no cell to slow down"
-      continue
-    }
-    set name [[$best getMaster] getName]
-    set slower [eco_vt_slower $name]
-    lappend swaps [list [$best getName] $name $slower]
-    $best swapMaster [[ord::get_db] findMaster $slower]
-    eco_vt_log [format "hold: %s %.1f ps, %s to %s (setup slack %.1f ps)" [get_full_name [$path pin]] \
-      [expr {[$path slack] / $ps}] [$best getName] $slower [expr {$best_slack / $ps}]]
-    incr hold_swapped
-    incr changed
-  }
-  eco_vt_log "hold round $round: [llength $paths] endpoints under $::env(ECO_VT_HOLD) ps, $changed cells slowed; [eco_vt_slacks]"
-  if {!$changed} {
-    break
-  }
-}
-set swapped [expr {$swapped + $hold_swapped}]
-eco_vt_log "after the swaps: $swapped cells ($slew_swapped to SLVT for slew, $hold_swapped slowed for hold); [eco_vt_slacks]"
+eco_vt_log "after the swaps: $swapped cells to SLVT ($slew_swapped for slew); [eco_vt_slacks]"
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

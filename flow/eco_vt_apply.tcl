@@ -2,22 +2,26 @@
 #
 # Reads the routed, filled database (6_1_fill.odb) untouched by any extraction, swaps each listed
 # instance from its old cell to the new one (the same footprint and pins), and writes the database
-# back. Fails if an instance is missing or no longer has the listed cell.
+# back. The list of flow/eco_vt.tcl comes first, then the committed flow/eco_hold.swaps, which mends the
+# hold misses that sign-off found on the routed layout. Fails if an instance is missing or no longer has
+# the listed cell.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
 
-set file $::env(RESULTS_DIR)/6_1_fill_vt.swaps
-if {![file exists $file]} {
-  error "eco_vt_apply: no swap list $file"
+set lines {}
+foreach file [list $::env(RESULTS_DIR)/6_1_fill_vt.swaps flow/eco_hold.swaps] {
+  if {![file exists $file]} {
+    error "eco_vt_apply: no swap list $file"
+  }
+  set channel [open $file]
+  lappend lines {*}[split [string trim [read $channel]] \n]
+  close $channel
 }
-set channel [open $file]
-set lines [split [string trim [read $channel]] \n]
-close $channel
 set applied 0
 foreach line $lines {
-  if {[string trim $line] eq ""} {
+  if {[string trim $line] eq "" || [string match {#*} [string trim $line]]} {
     continue
   }
   # Split on blanks, not as a Tcl list: instance names hold backslashes that list parsing would eat
@@ -39,7 +43,7 @@ foreach line $lines {
   }
   incr applied
 }
-puts "eco_vt_apply: $applied cells swapped to SLVT"
+puts "eco_vt_apply: $applied cells swapped"
 check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

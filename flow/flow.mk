@@ -55,7 +55,7 @@ ECO_RESULTS = $(FLOW_WORK_HOME)/results/asap7/chukar/eco
 # route mends setup and slew without new wires (flow/eco_vt.tcl). 'make eco ECO_FIX_PASSES=N' adds N.
 ECO_FIX_PASSES ?= 0
 eco: finish flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_guides.tcl flow/scan_out_repeaters.tcl \
-     flow/clock_split.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_fix.tcl flow/eco_trunk_guides.tcl \
+     flow/clock_split.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_hold.swaps flow/eco_fix.tcl flow/eco_trunk_guides.tcl \
      flow/eco_slew.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
@@ -86,7 +86,7 @@ eco-route:
 
 # Threshold-voltage swaps on the routed, filled database for the setup paths left under the margin
 # (flow/eco_vt.tcl; no wire changes), then the final report and GDS
-eco-vt: flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_extract.tcl
+eco-vt: flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_hold.swaps flow/eco_extract.tcl
 	test -s $(ECO_RESULTS)/6_1_fill.odb || { echo "eco-vt: no routed database"; exit 1; }
 	rm -f $(ECO_RESULTS)/6_1_fill_vt.swaps
 	$(ORFS_MAKE) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_vt.tcl \
