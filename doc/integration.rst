@@ -209,7 +209,7 @@ Clock latency
 -------------
 
 Balance your clock tree so that the registers that exchange data with a copy are clocked at the copy's
-mean register arrival. The figures below come from the routed database of ``full-06``, the database of
+mean register arrival. The figures below come from the routed database of ``full-07``, the database of
 the committed views; the release's views will give the final ones. The timing models also carry the
 insertion delay of ``clk`` and ``pclk`` as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
@@ -222,11 +222,11 @@ insertion delay of ``clk`` and ``pclk`` as ``min_clock_tree_path`` and ``max_clo
      - Printed by
    * - Mean arrival of ``clk`` and ``pclk`` at the registers, as the port budgets count it, at SS, TT
        and FF
-     - ``clk`` 262.4, 212.8 and 186.1 ps; ``pclk`` 88.4, 72.0 and 63.2 ps (a port buffer beside
+     - ``clk`` 258.4, 210.1 and 183.9 ps; ``pclk`` 87.9, 71.9 and 63.3 ps (a port buffer beside
        ``pclk``)
      - ``make views``, in ``chukar_ss.latency``, ``chukar_tt.latency`` and ``chukar_ff.latency``
    * - Insertion delay of ``clk`` over every sink, SRAM clock pins included, at SS
-     - 325.3 ps, late and derated (registers from 276.9 ps, SRAM clock pins 302.4 to 319.6 ps)
+     - 331.8 ps, late and derated (registers from 273.3 ps, SRAM clock pins 281.9 to 296.8 ps)
      - ``make report-physical``
 
 Power
@@ -253,7 +253,7 @@ The block has one supply net pair, ``VDD`` and ``VSS``. Its grid is built as fol
    * - M9
      - vertical
      - 0.8 um
-     - One ``VDD`` and ``VSS`` pair every 14.4 um, the two straps 1.2 um apart, over the whole height of
+     - One ``VDD`` and ``VSS`` pair every 7.2 um, the two straps 1.2 um apart, over the whole height of
        the core
 
 The M9 straps are the block's supply pins. The SRAMs' M4 supply pins are reached from the M9 pair above
@@ -261,27 +261,26 @@ them inside the block. Your grid must reach every M9 strap of every copy. The ab
 the whole outline, so connect the straps from the Pad layer above through V9, for example with a macro
 grid over each copy that connects Pad to M9.
 
-Sign-off allows a static drop of 3% of the supply on each rail. The block was designed to take 1% of it,
-from its M9 pins to its cells, and to leave 2% to your grid, from the supply bumps to the block's M9
-pins. Sign-off measures the block's own drop with the grid fed at its M9 pins, at the power of the
-workload, with each SRAM counted at 2 mW. On the routed database of ``full-06`` the block took more than
-its design share: the average drop is under 0.9 mV, but the worst is 10.9 mV (1.56%) on VDD, at a
-clock-tree buffer, and 13.7 mV (1.95%) on VSS, at a read register of the magnitude memory, both near
-y = 151 um beside the channel memories. Until the block's grid is reinforced there, your grid has 1.05%
-of the supply left on VSS.
+Sign-off allows a static drop of 3% of the supply on each rail. The block takes 1% of it, from its M9
+pins to its cells, and leaves 2% to your grid, from the supply bumps to the block's M9 pins. Sign-off
+measures the block's own drop with the grid fed at its M9 pins, at the power of the workload, with each
+SRAM counted at 2 mW, and holds it to the block's 1%. On the routed database of ``full-07`` the block
+takes more than its share on VSS: the average drop is 0.35 mV, but the worst is 10.0 mV (1.43%) on VSS
+and 6.3 mV (0.90%) on VDD, at large clock-tree buffers in the bays beside the north memories. Until the
+block's grid is reinforced there, your grid has 1.57% of the supply left on VSS.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 25 35
 
    * - Figure
-     - Value (``full-06``, routed, after its ECO)
+     - Value (``full-07``, routed, after its ECO)
      - Produced by
    * - Power of one copy on the workload, at TT
-     - 79.0 mW (an estimate: the SRAMs are counted at 2 mW each)
+     - 79.5 mW (an estimate: the SRAMs are counted at 2 mW each)
      - ``make signoff``, the drop analysis
    * - Static drop inside the block, worst and average
-     - VDD 1.56% and 0.12%, VSS 1.95% and 0.12% (estimates)
+     - VDD 0.90% and 0.05%, VSS 1.43% and 0.05% (estimates)
      - ``make signoff``, figure ``ir_drop_pct``
 
 Resets

@@ -500,9 +500,9 @@ M9 straps down to the rails and to the macros' M4 pins. The M9 straps are the bl
      - 0.08
      - 11.34 each net
    * - M9
-     - one VDD and VSS pair, 1.2 um apart
+     - VDD and VSS pairs, 1.2 um apart
      - 0.8
-     - 14.4 a pair
+     - 7.2 a pair
 
 The pitch of the M9 pairs sets both the drop and the routing cost of the grid. Every pair carries two
 columns of two-cut stacks, one to each rail of its net, and every stack crosses M3 to M7. At 75 mW (TT,
@@ -535,15 +535,24 @@ parallel. The 3% target (21 mV at 0.7 V) is shared with the top level, and the b
      - 5.7
      - 1.5
 
-The drop alone would allow a pitch of about 35 um. The pitch is 14.4 um because every macro must lie
-under a whole pair and every channel or bay between macros must hold a pair, or the rails there are cut
-off from the grid. With channels of 28 um and bays of 20 um, 14.4 um is the widest pitch that serves
-both. It takes 12,000 stacks, 40% of those of the first full pass. The pairs are centered on the core,
-so that the rail ends beyond the outer stacks are under 7 um.
+The average drop alone would allow a pitch of about 35 um, but the worst drop is local. A cell that draws
+a current I midway between stacks L apart drops I L R / 4, and the bays between the north memories hold
+the magnitude memory's read registers and large clock-tree buffers. On the routed database of ``full-06``,
+with one pair every 14.4 um, sign-off measured an average drop of 0.8 mV and a worst drop of 10.9 mV
+(1.56%) on VDD and 13.7 mV (1.95%) on VSS, both near y = 151 um in those bays. That is within the 3%
+target and twice the block's 1% share.
 
-On the routed database of ``full-04`` sign-off measured an average drop under 0.8 mV, as derived, but a
-worst drop of 10.9 mV on VDD and 15.7 mV on VSS (2.25%), at large clock-tree buffers whose current the
-thin rails carry to the nearest stacks. That is within the 3% target and over the block's 1% share.
+The pairs therefore stand every 7.2 um. One pair every 14.4 um is placed first, and the macro placement
+follows it, so that every macro lies under a whole pair and every channel or bay between macros holds a
+pair (with channels of 28 um and bays of 20 um, 14.4 um is the widest pitch that serves both). A second
+pair stands midway between every two. The grid takes about 24,000 stacks, twice the count at 14.4 um. A
+probe on a placed database, with the same activity on every net, gave a worst drop 0.37 to 0.43 times
+that of the 14.4 um grid. The pairs are centered on the core, so that the rail ends beyond the outer
+stacks are under 7 um.
+
+On the routed database of ``full-07`` sign-off measured a worst drop of 6.3 mV (0.90%) on VDD and
+10.0 mV (1.43%) on VSS, at large clock-tree buffers in the same bays, with an average of 0.35 mV. The
+worst VSS drop fell by a quarter, not by half, and stays over the block's share, an open item.
 
 The M8 straps are narrow enough to let the stacks of both nets pass beside them, since a strap over a
 rail would cut that rail off from the M9 pair above it. Each strap lies exactly midway, 75 nm from the
@@ -620,8 +629,12 @@ has about 1,040 ps of underated delay, so the RTL is written for about 850 ps of
 complex multiply takes two stages, the CORDIC takes two iterations a stage, and every SRAM read is
 registered next to the macro. Figures that rest on the typical-only SRAM views are estimates.
 
-The SDC sets 70 ps of maximum transition on data and 45 ps on clock paths. Port budgets are 560 ps of
-input delay on the beam stream, 625 ps of output delay on the symbol stream and 4 ns each way on APB.
+The SDC sets 70 ps of maximum transition on data and 45 ps on clock paths, at SS. OpenSTA applies the
+clock-path limit to no pin once the clocks are propagated, so neither the flow's repairs nor sign-off
+hold the clock nets to it. The ECO's clock split on the routed database holds every clock net pin to it
+instead (tree buffers and inverters, clock gates, memory and register clock pins), and ``make
+report-physical`` checks every such pin at SS. Port budgets are 560 ps of input delay on the beam stream,
+625 ps of output delay on the symbol stream and 4 ns each way on APB.
 
 Size
 ----

@@ -361,3 +361,21 @@ gates, OCV and uncertainty. WNS and TNS are setup figures of the ``func`` mode o
      -
      -
      - ``function-03.rst``
+   * - full-07
+     - 26a3937 from a clean checkout, moved to 2ac3827 before the ECO and to 3e2282b after the views;
+       hold swap dd53dbd; sign-off 985b4d2
+     - ``make signoff`` with the repaired RTL and the grid's pairs every 7.2 um: synthesis to the flow's
+       route (iteration 0 only, no overflow at global route), ECO (4 clock split passes, 73 copies, 8
+       memory clock drivers upsized, 1,158 slew buffers, 189 setup buffers, 810 hold buffers), its route
+       from the guides (0 violations after iteration 7, about 44 min, 47.8 GB), threshold-voltage step
+       (928 cells to SLVT), views; sign-off failed on one hold miss (-1.1 ps at FF), mended by one swap
+       (``flow/eco_hold.swaps``); whole sign-off run (SIGNOFF OPEN, 28 checks pass, the drop goal open), own scripts (10 of 11 pass, clock
+       net slew fails), scan shift 12 of 12, timing reports, drop maps
+     - 199,246
+     - +3.7
+     - 0
+     - +0.7 (FF)
+     - 0
+     - 0 (router); sign-off's DRC passes
+     - 26,278
+     - ``full-07.rst``
