@@ -133,8 +133,12 @@ proc clock_split_select {block sink_limit buffer_limit} {
   return $selected
 }
 
-# Split one net into count clusters; returns the number of driver copies placed
-proc clock_split_net {block net count} {
+# Split one net into count clusters; returns the number of driver copies placed. max_shift is how far a
+# copy may stand from the driver, in um.
+proc clock_split_net {block net count {max_shift_um ""}} {
+  if {$max_shift_um eq ""} {
+    set max_shift_um $::clock_split_max_shift
+  }
   set driver [$net getFirstOutput]
   set driver_inst [$driver getInst]
   set master [$driver_inst getMaster]
@@ -222,7 +226,7 @@ proc clock_split_net {block net count} {
     # the driver's own input net to the copy adds to the net above, which drives the copy's branch alone
     lassign [clock_split_center $cluster] cx cy
     set shift [expr {abs($cx - $dx) + abs($cy - $dy)}]
-    set max_shift [expr {$::clock_split_max_shift * [$block getDbUnitsPerMicron]}]
+    set max_shift [expr {$max_shift_um * [$block getDbUnitsPerMicron]}]
     if {$shift > $max_shift} {
       set cx [expr {$dx + ($cx - $dx) * $max_shift / $shift}]
       set cy [expr {$dy + ($cy - $dy) * $max_shift / $shift}]
@@ -276,9 +280,23 @@ proc clock_split {block sink_limit buffer_limit max_clusters} {
       continue
     }
     set count [expr {min($max_clusters, max(2, int(ceil($worst / $limit))))}]
-    clock_split_log [format "%s: worst load pin %.1f ps (limit %.1f), %d clusters" [$net getName] $worst \
-      $limit $count]
-    incr copies [clock_split_net $block $net $count]
+    # A driver fed from one of those top nets gets its copies beside it, so that the top net, which no
+    # split serves, gains their pins but no wire. In full-07 a copy 25 um from such a driver
+    # (clkbuf_3_4_0_clock_port_net_split0) made the farthest pin of its top net, at 62.8 ps at SS.
+    # The copy's own net then reaches its cluster. Such a net is split once: a copy beside the driver serves its cluster from the same place, so a
+    # second split of the copy's net would shorten none of its wire and only load the top net again.
+    set shift ""
+    if {[clock_split_near_port [[$net getFirstOutput] getInst] 4]} {
+      if {[regexp {_split\d*$} [$net getName]]} {
+        clock_split_log [format "%s: worst load pin %.1f ps (limit %.1f), left alone, split once beside a top net" \
+          [$net getName] $worst $limit]
+        continue
+      }
+      set shift 0
+    }
+    clock_split_log [format "%s: worst load pin %.1f ps (limit %.1f), %d clusters%s" [$net getName] $worst \
+      $limit $count [expr {$shift eq "" ? "" : ", copies beside the driver"}]]
+    incr copies [clock_split_net $block $net $count $shift]
   }
   clock_split_log "$copies driver copies placed"
   return $copies
@@ -328,5 +346,52 @@ proc clock_upsize {block sink_limit buffer_limit} {
     incr resized
   }
   clock_split_log "$resized single-load clock drivers resized"
+  return $resized
+}
+
+# Upsize the clock gate that drives a single load pin (the root buffer of its gated subtree), which no
+# split serves, where its output or that pin is slow: an ICG under x8 becomes the ICGx8DC of its threshold
+# voltage, the same function on the same pins. In full-07 eleven of the twenty clock net pins over 45 ps
+# at SS were such nets of the update engine's gates (ICGx4, up to 57.3 ps at the buffer's input); on its
+# routed wires the x8 brought every one under 45 ps, the x5 only to 51.8 ps. Returns the number resized.
+proc clock_gate_upsize {block limit} {
+  set ps [sta::time_sta_ui 1e-12]
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver_inst [[$net getFirstOutput] getInst]
+    if {![regexp {^ICGx(\d+)[a-z0-9]*_ASAP7_75t_(\w+)$} [[$driver_inst getMaster] getName] -> size vt] ||
+        $size >= 8} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+      set iterm
+    }]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set slew 0.0
+    foreach iterm [list [lindex $loads 0] [$net getFirstOutput]] {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} {
+        error "clock_gate_upsize: no timer pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      set slew [expr {max($slew, [get_property $pin slew_max] / $ps)}]
+    }
+    if {$slew <= $limit} {
+      continue
+    }
+    set master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_$vt]
+    if {$master eq "NULL" || ![$driver_inst swapMaster $master]} {
+      error "clock_gate_upsize: cannot make [$driver_inst getName] an ICGx8DC_ASAP7_75t_$vt"
+    }
+    clock_split_log [format "%s: %.1f ps (limit %.1f), %s becomes ICGx8DC_ASAP7_75t_%s" [$net getName] $slew \
+      $limit [$driver_inst getName] $vt]
+    incr resized
+  }
+  clock_split_log "$resized single-load clock gates resized"
   return $resized
 }

@@ -50,6 +50,7 @@ export POST_PDN_TCL            = flow/pdn_check.tcl
 # the drop (the specification, Power grid)
 export PDN_STRAP_PITCH         = 14.4
 export PDN_STRAP_OFFSET        = 4.5
+export PDN_END_REACH           = 1.5
 export FASTROUTE_TCL           = flow/fastroute.tcl
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7

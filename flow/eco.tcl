@@ -121,6 +121,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       report_clock_latency -clock $name -digits 1
     }
     report_clock_skew -setup -digits 1
+    # The single-load clock gates, timed on the routed wires (flow/clock_split.tcl)
+    clock_gate_upsize $block $clock_split_buffer_limit
   }
   if {![clock_split $block $clock_split_sink_limit $clock_split_buffer_limit 3]} {
     break

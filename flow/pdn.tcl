@@ -28,6 +28,88 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing 
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
   -pitch $::env(PDN_STRAP_PITCH) -offset [expr {$::env(PDN_STRAP_OFFSET) + $::env(PDN_STRAP_PITCH) / 2}]
 
+# Give every end of a rail a stack of each net close by. A rail ends at the core's sides and at each
+# memory's halo; beyond the last stack it is fed from one side only, so its drop grows with the square of
+# that length. In full-07 the pairs left such ends up to 7.6 um long, and every one of the worst pins of
+# both nets sat on one (VSS 10.0 mV at 66.3 um beside a memory). Where a net's nearest strap lies more
+# than PDN_END_REACH from an end, one strap of that net is added as near to the end as the 1.2 um gap to
+# the other straps allows.
+proc pdn_strap_centers {} {
+  set pitch $::env(PDN_STRAP_PITCH)
+  set offset $::env(PDN_STRAP_OFFSET)
+  set pair [expr {$::pdn_strap_width + $::pdn_strap_spacing}]
+  set core [ord::get_db_core]
+  set width [expr {([$core xMax] - [$core xMin]) / 1000.0}]
+  set centers {}
+  foreach start [list $offset [expr {$offset + $pitch / 2.0}]] {
+    for {set x $start} {$x < $width} {set x [expr {$x + $pitch}]} {
+      lappend centers [list VSS $x] [list VDD [expr {$x + $pair}]]
+    }
+  }
+  return $centers
+}
+
+proc pdn_rail_ends {} {
+  set core [ord::get_db_core]
+  set x0 [expr {[$core xMin] / 1000.0}]
+  set ends [list [list 0.0 1] [list [expr {([$core xMax] - [$core xMin]) / 1000.0}] -1]]
+  set halo $::env(MACRO_ROWS_HALO_X)
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    lappend ends [list [expr {[$box xMin] / 1000.0 - $x0 - $halo}] -1]
+    lappend ends [list [expr {[$box xMax] / 1000.0 - $x0 + $halo}] 1]
+  }
+  return $ends
+}
+
+proc pdn_clear {x centers} {
+  foreach strap $centers {
+    if {abs($x - [lindex $strap 1]) < $::pdn_strap_width + $::pdn_strap_spacing - 0.001} { return 0 }
+  }
+  return 1
+}
+
+proc pdn_end_straps {} {
+  set reach $::env(PDN_END_REACH)
+  set half [expr {$::pdn_strap_width / 2.0}]
+  set centers [pdn_strap_centers]
+  set added {}
+  foreach end [pdn_rail_ends] {
+    lassign $end edge dir
+    foreach net {VSS VDD} {
+      # a strap feeds the rail when it lies wholly on it, its inner side at most reach from the end
+      set nearest 1e9
+      foreach strap $centers {
+        lassign $strap other x
+        if {$other ne $net} { continue }
+        set d [expr {($x - $edge) * $dir}]
+        if {$d >= $half + 0.05 && $d < $nearest} { set nearest $d }
+      }
+      if {$nearest <= $reach + $half} { continue }
+      # otherwise the nearest place with the gap, if it is at least 1 um nearer than that strap
+      for {set d [expr {$half + 0.1}]} {$d <= $nearest - 1.0} {set d [expr {$d + 0.054}]} {
+        set x [expr {$edge + $dir * $d}]
+        if {[pdn_clear $x $centers]} {
+          lappend centers [list $net $x]
+          lappend added [list $net $x]
+          break
+        }
+      }
+    }
+  }
+  foreach strap $added {
+    lassign $strap net x
+    puts [format "pdn: %s strap added at %.3f um from the core's left side" $net $x]
+    add_pdn_stripe -grid core -layer M9 -nets $net -width $::pdn_strap_width \
+      -pitch $::env(PDN_STRAP_PITCH) -offset [format %.3f $x] -number_of_straps 1
+  }
+  puts "pdn: [llength $added] straps added at rail ends"
+}
+set ::pdn_strap_width $strap_width
+set ::pdn_strap_spacing $strap_spacing
+pdn_end_straps
+
 # Stack vias from the M9 straps down to the rails. Two columns of cuts keep most of the vertical tracks
 # under each strap free, and the cut pitch keeps V6 and V8 apart as the rule deck wants.
 add_pdn_connect -grid core -layers {M1 M2}
