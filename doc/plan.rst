@@ -551,8 +551,20 @@ that of the 14.4 um grid. The pairs are centered on the core, so that the rail e
 stacks are under 7 um.
 
 On the routed database of ``full-07`` sign-off measured a worst drop of 6.3 mV (0.90%) on VDD and
-10.0 mV (1.43%) on VSS, at large clock-tree buffers in the same bays, with an average of 0.35 mV. The
-worst VSS drop fell by a quarter, not by half, and stays over the block's share, an open item.
+10.0 mV (1.43%) on VSS, with an average of 0.35 mV. The worst VSS drop fell by a quarter, not by half.
+Every one of the worst pins of both nets lay at an end of the rails: a rail stops at each core side and
+at each memory's halo, and beyond the last stack of its net it is fed from one side only. A rail end
+of length L drawing I per micron drops I L\ :sup:`2` R / 2, four times the drop midway between two
+stacks 2L apart. The pairs follow the macro placement, not the memories' edges, so such ends were up
+to 7.6 um long, and a strap standing in a halo feeds no rail (VSS beside the magnitude memory: its
+strap 0.2 um inside the halo, the next one 6.6 um out, 10.0 mV at a large clock-tree buffer there).
+
+So wherever a net's nearest strap lies more than 1.5 um from a rail end, the grid adds one M9 strap of
+that net as near to the end as the 1.2 um gap to the other straps allows (``PDN_END_REACH``). The
+memories of ``full-07``'s floorplan take 14 such straps. On ``full-07``'s placement and power, with the
+grid rebuilt and the sign-off drop analysis run again, the worst drop fell from 1.43% to 0.64% on VSS
+and from 0.90% to 0.54% on VDD (a probe, outside the sign-off run, and an estimate like all drop
+figures here).
 
 The M8 straps are narrow enough to let the stacks of both nets pass beside them, since a strap over a
 rail would cut that rail off from the M9 pair above it. Each strap lies exactly midway, 75 nm from the
@@ -631,9 +643,13 @@ registered next to the macro. Figures that rest on the typical-only SRAM views a
 
 The SDC sets 70 ps of maximum transition on data and 45 ps on clock paths, at SS. OpenSTA applies the
 clock-path limit to no pin once the clocks are propagated, so neither the flow's repairs nor sign-off
-hold the clock nets to it. The ECO's clock split on the routed database holds every clock net pin to it
-instead (tree buffers and inverters, clock gates, memory and register clock pins), and ``make
-report-physical`` checks every such pin at SS. Port budgets are 560 ps of input delay on the beam stream,
+hold the clock nets to it. The ECO on the routed database aims every clock net pin at 40 ps instead
+(tree buffers and inverters, clock gates, memory and register clock pins), and ``make
+report-physical`` checks every such pin against 45 ps at SS. The ECO splits a net with slow pins among
+copies of its driver, leaves the three nets below each clock port alone (a copy loads the net above it),
+places the copies of a driver fed from those top nets beside it so that the top net gains no wire, and
+upsizes the driver of a single slow load: a memory's clock buffer to BUFx16f, and a clock gate that
+drives the root buffer of its gated tree to ICGx8DC. Port budgets are 560 ps of input delay on the beam stream,
 625 ps of output delay on the symbol stream and 4 ns each way on APB.
 
 Size
