@@ -105,7 +105,8 @@ The link has no cell between the registers, and the capture clock comes 40 ps af
 (``clkbuf_leaf_63`` and ``clkbuf_leaf_59`` below ``clkbuf_6_7__f``). A search for such misses, added to
 the threshold-voltage step, aborted inside OpenSTA (a graph edge index assertion) and was taken out
 again. The launching register's setup slack at SS is 240.6 ps through it (sign-off's extraction), so
-``flow/eco_hold.swaps`` moves it from ``SDFHx1`` LVT to RVT, and ``make eco-vt`` applied it. The step's own
+``flow/eco_hold.swaps`` moves it from ``SDFHx1`` LVT to RVT, and ``make eco-vt`` applied it (the list is
+kept in ``runs/full-07-hold.swaps``; it runs at 985b4d2). The step's own
 search found nothing more to swap.
 
 The sign-off run at 985b4d2 on the mended database::
