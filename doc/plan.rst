@@ -647,8 +647,7 @@ hold the clock nets to it. The ECO on the routed database aims every clock net p
 (tree buffers and inverters, clock gates, memory and register clock pins), and ``make
 report-physical`` checks every such pin against 45 ps at SS. The ECO splits a net with slow pins among
 copies of its driver, leaves the three nets below each clock port alone (a copy loads the net above it),
-places the copies of a driver fed from those top nets beside it so that the top net gains no wire, and
-upsizes the driver of a single slow load: a memory's clock buffer to BUFx16f, and a clock gate that
+and upsizes the driver of a single slow load: a memory's clock buffer to BUFx16f, and a clock gate that
 drives the root buffer of its gated tree to ICGx8DC. Port budgets are 560 ps of input delay on the beam stream,
 625 ps of output delay on the symbol stream and 4 ns each way on APB.
 

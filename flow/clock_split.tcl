@@ -273,30 +273,19 @@ proc clock_split {block sink_limit buffer_limit max_clusters} {
     lassign $item net worst limit
     # Leave the top of the tree alone: the three nets below each clock port. A copy of a net's driver
     # loads the net that feeds it, so the splits climb the tree pass by pass, and a port's net cannot be
-    # split in turn (on the full-06 tree database the top nets then took 63 to 77 ps).
+    # split in turn (on the full-06 tree database the top nets then took 63 to 77 ps). Copies standing
+    # beside a driver fed from a top net, split only once, were tried in full-08's first ECO: the root net
+    # of the register tree was split so, its copies' nets then reached across the die with the copies of
+    # the level below on them, and the inputs of those copies came to 105 to 113 ps at SS.
     if {[clock_split_near_port [[$net getFirstOutput] getInst] 3]} {
       clock_split_log [format "%s: worst load pin %.1f ps (limit %.1f), left alone, its driver is fed from the port" \
         [$net getName] $worst $limit]
       continue
     }
     set count [expr {min($max_clusters, max(2, int(ceil($worst / $limit))))}]
-    # A driver fed from one of those top nets gets its copies beside it, so that the top net, which no
-    # split serves, gains their pins but no wire. In full-07 a copy 25 um from such a driver
-    # (clkbuf_3_4_0_clock_port_net_split0) made the farthest pin of its top net, at 62.8 ps at SS.
-    # The copy's own net then reaches its cluster. Such a net is split once: a copy beside the driver serves its cluster from the same place, so a
-    # second split of the copy's net would shorten none of its wire and only load the top net again.
-    set shift ""
-    if {[clock_split_near_port [[$net getFirstOutput] getInst] 4]} {
-      if {[regexp {_split\d*$} [$net getName]]} {
-        clock_split_log [format "%s: worst load pin %.1f ps (limit %.1f), left alone, split once beside a top net" \
-          [$net getName] $worst $limit]
-        continue
-      }
-      set shift 0
-    }
-    clock_split_log [format "%s: worst load pin %.1f ps (limit %.1f), %d clusters%s" [$net getName] $worst \
-      $limit $count [expr {$shift eq "" ? "" : ", copies beside the driver"}]]
-    incr copies [clock_split_net $block $net $count $shift]
+    clock_split_log [format "%s: worst load pin %.1f ps (limit %.1f), %d clusters" [$net getName] $worst \
+      $limit $count]
+    incr copies [clock_split_net $block $net $count]
   }
   clock_split_log "$copies driver copies placed"
   return $copies
