@@ -12,7 +12,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/flow.m
             DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
 .PHONY: synth floorplan place cts grt route finish place-report check-floorplan place-image \
-        report-physical eco eco-route eco-vt eco-fix
+        report-physical eco eco-route eco-vt eco-fix eco-hold-find
 
 # Run the flow up to a stage
 synth floorplan place cts grt:
@@ -93,6 +93,20 @@ eco-vt: flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_hold.swaps flow/eco_extra
 	  RUN_LOG_NAME_STEM=6_0_eco_vt
 	$(ORFS_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_vt_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_vt_apply
 	$(ORFS_MAKE) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+# Proposed threshold-voltage swaps for the last hold and setup misses of the routed ECO database
+# (flow/eco_hold_find.tcl), to be reviewed into flow/eco_hold.swaps: up to four rounds, each a session
+# of its own, until a round adds none
+ECO_FIND_SCRIPT ?= flow/eco_hold_find.tcl
+eco-hold-find: flow/eco_hold_find.tcl flow/eco_extract.tcl
+	test -s $(ECO_RESULTS)/6_final.odb || { echo "eco-hold-find: no routed ECO database"; exit 1; }
+	rm -f $(ECO_RESULTS)/6_hold_find.swaps $(ECO_RESULTS)/6_hold_find.spef
+	for round in 1 2 3 4; do \
+	  ECO_FIND_ROUND=$$round $(ORFS_MAKE) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=eco run \
+	    RUN_SCRIPT=$(ECO_FIND_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_hold_find_$$round || exit 1; \
+	  grep -q "round $$round: 0 new swaps" $(FLOW_WORK_HOME)/logs/asap7/chukar/eco/6_0_eco_hold_find_$$round.log && break; \
+	done; \
+	echo "eco-hold-find: proposal in $(ECO_RESULTS)/6_hold_find.swaps"; cat $(ECO_RESULTS)/6_hold_find.swaps
 
 # Second ECO pass on the routed ECO database (flow/eco_fix.tcl): the misses that the first pass's route
 # left, timed on its routed wires, and the clock nets above the leaves moved to the trunk layers; then
