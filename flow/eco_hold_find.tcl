@@ -170,12 +170,12 @@ foreach item [collect -path_delay max -group_path_count 100 -endpoint_path_count
   set faster [variant $name SL]
   if {[dict exists $chosen [$db_inst getName]] || $faster eq "" || $faster eq $name ||
       [output_slack $db_inst min] < $hold_keep} {
-    find_log [format "setup %.1f ps at %s: no swap of %s" [expr {$slack / $ps}] $end [$db_inst getName]]
+    find_log [format "setup %.1f ps at %s: no swap of %s" [sta::time_sta_ui $slack] $end [$db_inst getName]]
     continue
   }
   lappend swaps [list [$db_inst getName] $name $faster]
   dict set chosen [$db_inst getName] 1
-  find_log [format "setup %.1f ps at %s: %s %s to %s" [expr {$slack / $ps}] $end [$db_inst getName] \
+  find_log [format "setup %.1f ps at %s: %s %s to %s" [sta::time_sta_ui $slack] $end [$db_inst getName] \
     $name $faster]
   incr added
 }
@@ -201,14 +201,14 @@ foreach item [collect -path_delay min -group_path_count 200 -endpoint_path_count
     }
     lappend swaps [list [$db_inst getName] $name $slow]
     dict set chosen [$db_inst getName] 1
-    find_log [format "hold %.1f ps at %s: %s %s to %s" [expr {$slack / $ps}] $end [$db_inst getName] \
+    find_log [format "hold %.1f ps at %s: %s %s to %s" [sta::time_sta_ui $slack] $end [$db_inst getName] \
       $name $slow]
     incr added
     set done 1
     break
   }
   if {!$done} {
-    find_log [format "hold %.1f ps at %s: no cell to swap" [expr {$slack / $ps}] $end]
+    find_log [format "hold %.1f ps at %s: no cell to swap" [sta::time_sta_ui $slack] $end]
   }
 }
 report_tns -digits 1
