@@ -209,7 +209,7 @@ Clock latency
 -------------
 
 Balance your clock tree so that the registers that exchange data with a copy are clocked at the copy's
-mean register arrival. The figures below come from the routed database of ``full-07``, the database of
+mean register arrival. The figures below come from the routed database of ``full-08``, the database of
 the committed views; the release's views will give the final ones. The timing models also carry the
 insertion delay of ``clk`` and ``pclk`` as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
@@ -222,11 +222,11 @@ insertion delay of ``clk`` and ``pclk`` as ``min_clock_tree_path`` and ``max_clo
      - Printed by
    * - Mean arrival of ``clk`` and ``pclk`` at the registers, as the port budgets count it, at SS, TT
        and FF
-     - ``clk`` 258.4, 210.1 and 183.9 ps; ``pclk`` 87.9, 71.9 and 63.3 ps (a port buffer beside
+     - ``clk`` 260.2, 212.1 and 186.0 ps; ``pclk`` 93.0, 76.0 and 66.9 ps (a port buffer beside
        ``pclk``)
      - ``make views``, in ``chukar_ss.latency``, ``chukar_tt.latency`` and ``chukar_ff.latency``
    * - Insertion delay of ``clk`` over every sink, SRAM clock pins included, at SS
-     - 331.8 ps, late and derated (registers from 273.3 ps, SRAM clock pins 281.9 to 296.8 ps)
+     - 340.3 ps, late and derated (registers from 275.8 ps)
      - ``make report-physical``
 
 Power
@@ -254,7 +254,8 @@ The block has one supply net pair, ``VDD`` and ``VSS``. Its grid is built as fol
      - vertical
      - 0.8 um
      - One ``VDD`` and ``VSS`` pair every 7.2 um, the two straps 1.2 um apart, over the whole height of
-       the core
+       the core, and a strap of one net beside each rail end that lies more than 1.5 um from that net's
+       nearest strap (14 straps: at the core's sides and beside the memories' halos)
 
 The M9 straps are the block's supply pins. The SRAMs' M4 supply pins are reached from the M9 pair above
 them inside the block. Your grid must reach every M9 strap of every copy. The abstract blocks M9 over
@@ -264,23 +265,22 @@ grid over each copy that connects Pad to M9.
 Sign-off allows a static drop of 3% of the supply on each rail. The block takes 1% of it, from its M9
 pins to its cells, and leaves 2% to your grid, from the supply bumps to the block's M9 pins. Sign-off
 measures the block's own drop with the grid fed at its M9 pins, at the power of the workload, with each
-SRAM counted at 2 mW, and holds it to the block's 1%. On the routed database of ``full-07`` the block
-takes more than its share on VSS: the average drop is 0.35 mV, but the worst is 10.0 mV (1.43%) on VSS
-and 6.3 mV (0.90%) on VDD, at large clock-tree buffers in the bays beside the north memories. Until the
-block's grid is reinforced there, your grid has 1.57% of the supply left on VSS.
+SRAM counted at 2 mW, and holds it to the block's 1%. On the routed database of ``full-08`` the worst
+drop is 5.49 mV (0.78%) on VDD and 4.82 mV (0.69%) on VSS, with averages of 0.29 and 0.26 mV, so your
+grid has at least 2% of the supply on each rail.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 25 35
 
    * - Figure
-     - Value (``full-07``, routed, after its ECO)
+     - Value (``full-08``, routed, after its ECO)
      - Produced by
    * - Power of one copy on the workload, at TT
-     - 79.5 mW (an estimate: the SRAMs are counted at 2 mW each)
+     - 80.1 mW (an estimate: the SRAMs are counted at 2 mW each)
      - ``make signoff``, the drop analysis
    * - Static drop inside the block, worst and average
-     - VDD 0.90% and 0.05%, VSS 1.43% and 0.05% (estimates)
+     - VDD 0.78% and 0.04%, VSS 0.69% and 0.04% (estimates)
      - ``make signoff``, figure ``ir_drop_pct``
 
 Resets

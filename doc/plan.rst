@@ -564,7 +564,9 @@ that net as near to the end as the 1.2 um gap to the other straps allows (``PDN_
 memories of ``full-07``'s floorplan take 14 such straps. On ``full-07``'s placement and power, with the
 grid rebuilt and the sign-off drop analysis run again, the worst drop fell from 1.43% to 0.64% on VSS
 and from 0.90% to 0.54% on VDD (a probe, outside the sign-off run, and an estimate like all drop
-figures here).
+figures here). On the routed database of ``full-08``, whose floorplan took the same 14 straps, sign-off
+measured 5.49 mV (0.78%) on VDD and 4.82 mV (0.69%) on VSS, at clock-tree buffers near the weight
+memories, with averages of 0.29 and 0.26 mV: within the block's share.
 
 The M8 straps are narrow enough to let the stacks of both nets pass beside them, since a strap over a
 rail would cut that rail off from the M9 pair above it. Each strap lies exactly midway, 75 nm from the

@@ -95,7 +95,7 @@ eco-vt: flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_hold.swaps flow/eco_extra
 	$(ORFS_MAKE) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # Proposed threshold-voltage swaps for the last hold and setup misses of the routed ECO database
-# (flow/eco_hold_find.tcl), to be reviewed into flow/eco_hold.swaps: up to four rounds, each a session
+# (flow/eco_hold_find.tcl), to be copied into flow/eco_hold.swaps: up to four rounds, each a session
 # of its own, until a round adds none
 ECO_FIND_SCRIPT ?= flow/eco_hold_find.tcl
 eco-hold-find: flow/eco_hold_find.tcl flow/eco_extract.tcl

@@ -369,7 +369,7 @@ gates, OCV and uncertainty. WNS and TNS are setup figures of the ``func`` mode o
        memory clock drivers upsized, 1,158 slew buffers, 189 setup buffers, 810 hold buffers), its route
        from the guides (0 violations after iteration 7, about 44 min, 47.8 GB), threshold-voltage step
        (928 cells to SLVT), views; sign-off failed on one hold miss (-1.1 ps at FF), mended by one swap
-       (``flow/eco_hold.swaps``); whole sign-off run (SIGNOFF OPEN, 28 checks pass, the drop goal open), own scripts (10 of 11 pass, clock
+       (then ``flow/eco_hold.swaps``, now ``runs/full-07-hold.swaps``); whole sign-off run (SIGNOFF OPEN, 28 checks pass, the drop goal open), own scripts (10 of 11 pass, clock
        net slew fails), scan shift 12 of 12, timing reports, drop maps
      - 199,246
      - +3.7
@@ -379,3 +379,23 @@ gates, OCV and uncertainty. WNS and TNS are setup figures of the ``func`` mode o
      - 0 (router); sign-off's DRC passes
      - 26,278
      - ``full-07.rst``
+   * - full-08
+     - 011fc91 from a clean checkout to the flow's final report; ECO again at 6db964b; swaps 8a6b21e;
+       views and sign-off ca168d8
+     - ``make signoff`` with 14 M9 straps at rail ends: synthesis to the flow's route (iteration 0 only,
+       no overflow at global route); a first ECO with copies beside top-net drivers, taken back (36 pins
+       over 70 ps in the project's timing report); the ECO again (4 clock split passes, 91 copies, 29
+       clock gates to ICGx8DC, 8 memory clock drivers upsized, 1,267 slew buffers, 178 setup buffers,
+       2,826 hold buffers), its route from the guides (0 violations after iteration 5, 40 min, 47.8 GB),
+       threshold-voltage step (869 cells to SLVT), 28 swaps of ``make eco-hold-find``, views; sign-off
+       (SIGNOFF FAIL, 27 checks pass, slack and electrical fail, the drop goal passes at 0.78% and
+       0.69%), own scripts (10 of 11 pass, clock net
+       slew fails), scan shift 12 of 12, timing reports, drop maps
+     - 201,912
+     - -0.4
+     - -0.0004
+     - +4.2
+     - 0
+     - 0 (router); sign-off's DRC passes
+     - 26,521
+     - ``full-08.rst``
