@@ -43,8 +43,9 @@ folder under ``/var/cache``. The flow's stages ran to the final report of the ro
      -
 
 The first ECO on that database used a rule that was then taken back (below); its result failed the
-project's own timing reports, and the sign-off command, started on it with the views of the moment, was
-stopped after its first checks. The ECO ran again from the same routed database at commit 6db964b, with
+project's own timing reports, and the sign-off command, started on it, was stopped after its first
+checks (its rebuilt check had read the views before they were committed). Commit 2878e26 holds that
+first ECO's views, which ca168d8 replaced. The ECO ran again from the same routed database at commit 6db964b, with
 the split of ``full-07`` and the clock-gate upsizing, followed by ``make eco-hold-find`` and ``make
 eco-vt`` with its proposal (8a6b21e), the views (committed as ca168d8), the sign-off command and the
 project's scripts, in the order ``make signoff`` runs them (the chain of commands is listed below). So
