@@ -15,7 +15,7 @@
 # (flow/eco_slew.tcl; after the second pass, _231709_/A stayed at 82.6 ps on a net the route had
 # detoured), moves the long lower-layer guides of the clock nets above the leaves to M6 and M7
 # (flow/eco_trunk_guides.tcl), and saves the database for the ECO's detailed route (flow/eco_route.tcl
-# with ECO_ROUTE_INPUT=6_2_fix_repaired). 'make eco' runs this pass ECO_FIX_PASSES times (2), each on
+# with ECO_ROUTE_INPUT=6_2_fix_repaired). 'make eco' runs this pass ECO_FIX_PASSES times (1), each on
 # the routed result of the one before.
 #
 # Input: 6_2_fix_in.odb and 6_2_fix_in.sdc in the ECO variant's results (copies of the ECO's latest

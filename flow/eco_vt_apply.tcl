@@ -2,8 +2,9 @@
 #
 # Reads the routed, filled database (6_1_fill.odb) untouched by any extraction, swaps each listed
 # instance from its old cell to the new one (the same footprint and pins), and writes the database
-# back. The list of flow/eco_vt.tcl comes first, then the committed flow/eco_hold.swaps, which mends the
-# hold misses that sign-off found on the routed layout. Fails if an instance is missing or no longer has
+# back. The list of flow/eco_vt.tcl comes first, then the committed list that ECO_HOLD_SWAPS names
+# (flow/eco_hold.swaps after the first ECO's route, flow/eco_hold_fix.swaps after a pass of
+# flow/eco_fix.tcl), which mends the last misses found on that routed layout. Fails if an instance is missing or no longer has
 # the listed cell.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -11,7 +12,11 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
 
 set lines {}
-foreach file [list $::env(RESULTS_DIR)/6_1_fill_vt.swaps flow/eco_hold.swaps] {
+if {![info exists ::env(ECO_HOLD_SWAPS)] || $::env(ECO_HOLD_SWAPS) eq ""} {
+  error "eco_vt_apply: ECO_HOLD_SWAPS names no committed swap list"
+}
+puts "eco_vt_apply: lists $::env(RESULTS_DIR)/6_1_fill_vt.swaps and $::env(ECO_HOLD_SWAPS)"
+foreach file [list $::env(RESULTS_DIR)/6_1_fill_vt.swaps $::env(ECO_HOLD_SWAPS)] {
   if {![file exists $file]} {
     error "eco_vt_apply: no swap list $file"
   }

@@ -50,12 +50,17 @@ report-physical: $(PHYSICAL_RESULTS)/$(PHYSICAL_STAGE).odb
 ECO_RESULTS = $(FLOW_WORK_HOME)/results/asap7/chukar/eco
 # Passes of flow/eco_fix.tcl after the first ECO's route, each on the previous pass's routed database: a
 # route can detour a few nets that the pass before it repaired, and the next pass times them as routed.
-# Each pass costs a detailed route of the whole die (1 h 21 min to 1 h 36 min in full-05), so the release
-# run makes none ('make signoff' must end within about six hours); the threshold-voltage step after the
-# route mends setup and slew without new wires (flow/eco_vt.tcl). 'make eco ECO_FIX_PASSES=N' adds N.
-ECO_FIX_PASSES ?= 0
+# full-08's single ECO route left 13 data nets and one clock net above the leaves over the 70 ps slew limit
+# at SS, every data driver already SLVT, so no threshold-voltage swap could mend them; the release run
+# makes one such pass (a second detailed route of the whole die, 45 min in full-08).
+ECO_FIX_PASSES ?= 1
+# The committed threshold-voltage swaps that 'make eco-vt' applies after a route: flow/eco_hold.swaps
+# after the first ECO's route, flow/eco_hold_fix.swaps after each pass of flow/eco_fix.tcl. Each list
+# names the cells of the routed database it was proposed on (make eco-hold-find).
+ECO_HOLD_SWAPS ?= flow/eco_hold.swaps
 eco: finish flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_guides.tcl flow/scan_out_repeaters.tcl \
-     flow/clock_split.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_hold.swaps flow/eco_fix.tcl flow/eco_trunk_guides.tcl \
+     flow/clock_split.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_hold.swaps flow/eco_hold_fix.swaps flow/eco_fix.tcl \
+     flow/eco_trunk_guides.tcl \
      flow/eco_slew.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
@@ -86,17 +91,18 @@ eco-route:
 
 # Threshold-voltage swaps on the routed, filled database for the setup paths left under the margin
 # (flow/eco_vt.tcl; no wire changes), then the final report and GDS
-eco-vt: flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_hold.swaps flow/eco_extract.tcl
+eco-vt: flow/eco_vt.tcl flow/eco_vt_apply.tcl $(ECO_HOLD_SWAPS) flow/eco_extract.tcl
 	test -s $(ECO_RESULTS)/6_1_fill.odb || { echo "eco-vt: no routed database"; exit 1; }
 	rm -f $(ECO_RESULTS)/6_1_fill_vt.swaps
 	$(ORFS_MAKE) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_vt.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_vt
-	$(ORFS_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_vt_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_vt_apply
+	ECO_HOLD_SWAPS=$(abspath $(ECO_HOLD_SWAPS)) $(ORFS_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_vt_apply.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_vt_apply
 	$(ORFS_MAKE) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # Proposed threshold-voltage swaps for the last hold and setup misses of the routed ECO database
-# (flow/eco_hold_find.tcl), to be copied into flow/eco_hold.swaps: up to four rounds, each a session
-# of its own, until a round adds none
+# (flow/eco_hold_find.tcl), to be copied into the list of that route (ECO_HOLD_SWAPS above): up to four
+# rounds, each a session of its own, until a round adds none
 ECO_FIND_SCRIPT ?= flow/eco_hold_find.tcl
 eco-hold-find: flow/eco_hold_find.tcl flow/eco_extract.tcl
 	test -s $(ECO_RESULTS)/6_final.odb || { echo "eco-hold-find: no routed ECO database"; exit 1; }
@@ -112,7 +118,7 @@ eco-hold-find: flow/eco_hold_find.tcl flow/eco_extract.tcl
 # left, timed on its routed wires, and the clock nets above the leaves moved to the trunk layers; then
 # its detailed route, the threshold-voltage step, the final report and GDS
 eco-fix: flow/eco_fix.tcl flow/eco_trunk_guides.tcl flow/eco_extract.tcl flow/clock_split.tcl flow/eco_guides.tcl \
-         flow/eco_slew.tcl
+         flow/eco_slew.tcl flow/eco_hold_fix.swaps
 	test -s $(ECO_RESULTS)/6_final.odb || { echo "eco-fix: no routed ECO database"; exit 1; }
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_2_fix_in.odb
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_2_fix_in.sdc
@@ -120,7 +126,7 @@ eco-fix: flow/eco_fix.tcl flow/eco_trunk_guides.tcl flow/eco_extract.tcl flow/cl
 	$(ORFS_MAKE) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_fix.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_fix
 	test -s $(ECO_RESULTS)/6_2_fix_repaired.odb || { echo "eco-fix: no repaired database"; exit 1; }
-	$(MAKE) --no-print-directory eco-route ECO_ROUTE_INPUT=6_2_fix_repaired
+	$(MAKE) --no-print-directory eco-route ECO_ROUTE_INPUT=6_2_fix_repaired ECO_HOLD_SWAPS=flow/eco_hold_fix.swaps
 
 # Pictures of a saved database (IMAGE_STAGE, 3_place unless named): the layout, and the estimated
 # congestion, each also reduced to 900 pixels wide for the documents
