@@ -384,3 +384,106 @@ proc clock_gate_upsize {block limit} {
   clock_split_log "$resized single-load clock gates resized"
   return $resized
 }
+
+# Worst slew (ps) over the load pins of a clock net, the tree stage's dummy loads left out
+proc clock_net_worst_load {net} {
+  set ps [sta::time_sta_ui 1e-12]
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1} {
+      error "clock_top_relocate: no timer pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max] / $ps)}]
+  }
+  return $worst
+}
+
+# Move the driver of a top net toward its loads. The split leaves the three nets below each clock port
+# alone (clock_split above), so a top net whose loads lie far from its driver keeps its slow pins: after
+# full-08's first ECO route, clknet_2_2_0_clock_port_net ran from its BUFx24 at (224, 91) um to five
+# BUFx24 inputs at y 38 to 53 um over 85 um of x, up to 83.7 ps at SS against the 70 ps limit. For each
+# such net with a load pin over limit ps whose driver is a buffer fed from a net without ports, the
+# driver is tried at a quarter, half, three quarters and all of the way to the centre of its loads'
+# bounding box, each position timed with the placement estimate of every net; it stays where the worse
+# of the two nets it joins (the one it drives and the one that feeds it) has its slowest load pin, if
+# that is better than where it stood. Both nets are renamed (suffix _moved), so that a SPEF read
+# afterwards, which holds their old wires, leaves them with the placement estimate. The caller
+# legalizes the moved cell and routes both nets again. Returns the number of drivers moved.
+proc clock_top_relocate {block limit} {
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set selected [clock_split_select $block $limit $limit]
+  clock_split_log "[llength $selected] clock nets have a load pin over $limit ps"
+  foreach item [lsort -real -decreasing -index 1 $selected] {
+    lassign $item net worst
+    set driver_inst [[$net getFirstOutput] getInst]
+    if {![clock_split_near_port $driver_inst 3] || ![clock_split_is_buffer [$driver_inst getMaster]]} {
+      continue
+    }
+    set feed ""
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set feed [$iterm getNet]
+      }
+    }
+    if {$feed eq "" || [llength [$feed getBTerms]] || [$feed getFirstOutput] eq "NULL"} {
+      clock_split_log [format "%s: %.1f ps, its driver is fed from a port, left alone" [$net getName] $worst]
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+        continue
+      }
+      lassign [clock_split_inst_center [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set tx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set ty [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    lassign [$driver_inst getLocation] x0 y0
+    lassign [clock_split_inst_center $driver_inst] cx cy
+    estimate_parasitics -placement
+    set best_out [clock_net_worst_load $net]
+    set best_in [clock_net_worst_load $feed]
+    set best_score [expr {max($best_out, $best_in)}]
+    set best_location [list $x0 $y0]
+    clock_split_log [format "%s: driver %s at (%.1f, %.1f) um, loads' centre (%.1f, %.1f) um; estimated %.1f ps on it, %.1f ps on %s" \
+      [$net getName] [$driver_inst getName] [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] \
+      [expr {$tx / $dbu}] [expr {$ty / $dbu}] $best_out $best_in [$feed getName]]
+    foreach fraction {0.25 0.5 0.75 1.0} {
+      set x [expr {int($x0 + ($tx - $cx) * $fraction)}]
+      set y [expr {int($y0 + ($ty - $cy) * $fraction)}]
+      $driver_inst setLocation $x $y
+      estimate_parasitics -placement
+      set out [clock_net_worst_load $net]
+      set in [clock_net_worst_load $feed]
+      clock_split_log [format "  %.2f of the way: %.1f ps on it, %.1f ps on the net that feeds it" $fraction $out $in]
+      if {max($out, $in) < $best_score} {
+        set best_score [expr {max($out, $in)}]
+        set best_location [list $x $y]
+      }
+    }
+    $driver_inst setLocation {*}$best_location
+    if {$best_location eq [list $x0 $y0]} {
+      clock_split_log "  no position is better; the driver stays"
+      continue
+    }
+    foreach renamed [list $net $feed] {
+      set name [$renamed getName]
+      if {![string match *_moved $name]} {
+        $renamed rename "${name}_moved"
+      }
+    }
+    clock_split_log [format "  the driver moves to (%.1f, %.1f) um: %.1f ps at worst on the two nets" \
+      [expr {[lindex $best_location 0] / double($dbu)}] [expr {[lindex $best_location 1] / double($dbu)}] $best_score]
+    incr moved
+  }
+  clock_split_log "$moved top net drivers moved"
+  return $moved
+}

@@ -9,9 +9,10 @@
 # clock wire above the leaves lay on M6 and M7, against at least 90%.
 #
 # This pass reads the routed database with its own extraction of the routed wires, so every net is
-# timed as routed: it splits the clock nets still over the split limits (flow/clock_split.tcl), repairs
-# slew, capacitance, setup and hold with the first ECO's cells and margins, resizes the driver of or
-# buffers each data net that repair_design leaves over the slew target on its routed wires
+# timed as routed: it splits the clock nets still over the split limits and moves the drivers of slow
+# top nets toward their loads (flow/clock_split.tcl), repairs slew, capacitance, setup and hold with the
+# first ECO's cells and margins, resizes the driver of or buffers each data net that repair_design
+# leaves over the slew target on its routed wires
 # (flow/eco_slew.tcl; after the second pass, _231709_/A stayed at 82.6 ps on a net the route had
 # detoured), moves the long lower-layer guides of the clock nets above the leaves to M6 and M7
 # (flow/eco_trunk_guides.tcl), and saves the database for the ECO's detailed route (flow/eco_route.tcl
@@ -79,6 +80,11 @@ if {$pass > 1} {
   estimate_parasitics -placement
 }
 clock_upsize $block $clock_split_sink_limit $clock_split_buffer_limit
+
+# Move the driver of each top net with a load pin over 60 ps toward its loads (clock_top_relocate in
+# flow/clock_split.tcl): the split leaves those nets alone, and the 70 ps limit binds at their buffer
+# inputs
+clock_top_relocate $block 60
 
 # Parasitics: the placement estimate for every net, then the extraction over each routed net, so that
 # only the nets that a repair changes keep an estimate (flow/eco.tcl)

@@ -1,26 +1,32 @@
-# Threshold-voltage swaps for the last hold and setup misses of the routed ECO database: a proposal
+# Threshold-voltage swaps for the last hold and setup misses of a routed ECO database
 #
 # Sign-off on a routed result can still find a few hold misses at FF, or a setup miss at SS on a path
 # whose cells the threshold-voltage step has already made SLVT (it leaves registers alone). This session
-# extracts the routed wires as that step does, times both corners, and proposes swaps to variants with
+# extracts the routed wires as that step does, times both corners, and chooses swaps to variants with
 # the same footprint and pins, so that no wire changes:
 #   - for each setup path under 0 ps: the launching register to its SLVT variant, if every hold path
-#     through the register's outputs keeps ECO_FIND_HOLD_KEEP ps (15 unless set) at FF;
+#     through the register's outputs keeps ECO_FIND_HOLD_KEEP ps (15 unless set) at FF; failing that,
+#     the capturing register to its SLVT variant (a shorter setup time), if every hold path through its
+#     outputs and into its data and scan inputs keeps the same;
 #   - for each hold path under ECO_FIND_HOLD_MARGIN ps (2 unless set): one cell of the path, the
 #     launching register first, to the next slower variant (SLVT to LVT, LVT to RVT), if every setup path
 #     through the cell's outputs keeps ECO_FIND_SETUP_KEEP ps (30 unless set) at SS.
 # One session is one round: it applies the swaps of the rounds before (ECO_FIND_ROUND above 1) before
 # any timing, times the routed wires, and adds one swap for each path still under its bar. Swapping cells
 # within a timed session and timing again made OpenSTA abort (full-07) or crash (full-08), so 'make
-# eco-hold-find' runs up to four sessions, each from the database as routed. The proposal is
-# 6_hold_find.swaps in the ECO variant's results, one "instance old_cell new_cell" per line; copied with
-# its reasons into flow/eco_hold.swaps and committed, 'make eco-vt' applies it after the step's own
-# list. No session writes a database. The routed wires are extracted once, in the first round.
+# eco-hold-find' runs up to four sessions, each from the database as routed. The list is
+# 6_hold_find.swaps in the ECO variant's results, one "instance old_cell new_cell" per line, which 'make
+# eco-vt' applies (flow/eco_vt_apply.tcl). No session writes a database. The routed wires are extracted
+# once, in the first round.
 #
-# Input: 6_final.odb and 6_final.sdc in the ECO variant's results.
+# Input: ECO_FIND_INPUT.odb and .sdc in the ECO variant's results (6_1_fill, the routed database after
+# the threshold-voltage step's swaps, unless set).
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+if {![info exists ::env(ECO_FIND_INPUT)] || $::env(ECO_FIND_INPUT) eq ""} {
+  set ::env(ECO_FIND_INPUT) 6_1_fill
+}
+load_design $::env(ECO_FIND_INPUT).odb $::env(ECO_FIND_INPUT).sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -100,11 +106,11 @@ proc slower {master_name} {
   return ""
 }
 
-# The worst slack of the given side over a cell's output pins
-proc output_slack {db_inst side} {
+# The worst slack of the given side over a cell's output pins, or over its signal inputs but the clock
+proc output_slack {db_inst side {direction output}} {
   set worst inf
   foreach iterm [$db_inst getITerms] {
-    if {![$iterm isOutputSignal]} {
+    if {$direction eq "output" ? ![$iterm isOutputSignal] : (![$iterm isInputSignal] || [$iterm isClocked])} {
       continue
     }
     set pin [get_pins -quiet "[$db_inst getName]/[[$iterm getMTerm] getName]"]
@@ -157,26 +163,49 @@ proc data_pins {pins} {
 }
 
 set added 0
-# Setup: the launching register of each path under 0 ps to SLVT
+# Setup: the launching register of each path under 0 ps to SLVT, or else its capturing register
+proc setup_swap {db_inst} {
+  set name [[$db_inst getMaster] getName]
+  set faster [variant $name SL]
+  if {[dict exists $::chosen [$db_inst getName]] || $faster eq "" || $faster eq $name} {
+    return ""
+  }
+  return $faster
+}
 foreach item [collect -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
   lassign $item slack all_pins
   set pins [data_pins $all_pins]
   if {![llength $pins]} {
     continue
   }
-  set db_inst [sta::sta_to_db_inst [[lindex $pins 0] instance]]
-  set name [[$db_inst getMaster] getName]
   set end [get_full_name [lindex $pins end]]
-  set faster [variant $name SL]
-  if {[dict exists $chosen [$db_inst getName]] || $faster eq "" || $faster eq $name ||
-      [output_slack $db_inst min] < $hold_keep} {
-    find_log [format "setup %.1f ps at %s: no swap of %s" [sta::time_sta_ui $slack] $end [$db_inst getName]]
+  set launch [sta::sta_to_db_inst [[lindex $pins 0] instance]]
+  set end_pin [lindex $pins end]
+  set capture ""
+  if {![$end_pin is_top_level_port] && [$end_pin instance] ne "NULL"} {
+    set capture [sta::sta_to_db_inst [$end_pin instance]]
+  }
+  set swapped ""
+  set faster [setup_swap $launch]
+  if {$faster ne "" && [output_slack $launch min] >= $hold_keep} {
+    set swapped $launch
+  } elseif {$capture ne "" && [is_register $capture]} {
+    set faster [setup_swap $capture]
+    if {$faster ne "" && [output_slack $capture min] >= $hold_keep &&
+        [output_slack $capture min input] >= $hold_keep} {
+      set swapped $capture
+    }
+  }
+  if {$swapped eq ""} {
+    find_log [format "setup %.1f ps at %s: no swap of %s or %s" [expr {[sta::time_sta_ui $slack] / $ps}] \
+      $end [$launch getName] [expr {$capture eq "" ? "a port" : [$capture getName]}]]
     continue
   }
-  lappend swaps [list [$db_inst getName] $name $faster]
-  dict set chosen [$db_inst getName] 1
-  find_log [format "setup %.1f ps at %s: %s %s to %s" [sta::time_sta_ui $slack] $end [$db_inst getName] \
-    $name $faster]
+  set name [[$swapped getMaster] getName]
+  lappend swaps [list [$swapped getName] $name $faster]
+  dict set chosen [$swapped getName] 1
+  find_log [format "setup %.1f ps at %s: %s %s to %s" [expr {[sta::time_sta_ui $slack] / $ps}] $end \
+    [$swapped getName] $name $faster]
   incr added
 }
 # Hold: one cell of each path under the margin, the launching register first, to its slower variant
@@ -201,14 +230,14 @@ foreach item [collect -path_delay min -group_path_count 200 -endpoint_path_count
     }
     lappend swaps [list [$db_inst getName] $name $slow]
     dict set chosen [$db_inst getName] 1
-    find_log [format "hold %.1f ps at %s: %s %s to %s" [sta::time_sta_ui $slack] $end [$db_inst getName] \
-      $name $slow]
+    find_log [format "hold %.1f ps at %s: %s %s to %s" [expr {[sta::time_sta_ui $slack] / $ps}] $end \
+      [$db_inst getName] $name $slow]
     incr added
     set done 1
     break
   }
   if {!$done} {
-    find_log [format "hold %.1f ps at %s: no cell to swap" [sta::time_sta_ui $slack] $end]
+    find_log [format "hold %.1f ps at %s: no cell to swap" [expr {[sta::time_sta_ui $slack] / $ps}] $end]
   }
 }
 report_tns -digits 1

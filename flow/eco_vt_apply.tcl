@@ -1,22 +1,20 @@
-# Threshold-voltage ECO on the routed database: apply the swaps that flow/eco_vt.tcl chose
+# Threshold-voltage ECO on the routed database: apply chosen swaps
 #
 # Reads the routed, filled database (6_1_fill.odb) untouched by any extraction, swaps each listed
 # instance from its old cell to the new one (the same footprint and pins), and writes the database
-# back. The list of flow/eco_vt.tcl comes first, then the committed list that ECO_HOLD_SWAPS names
-# (flow/eco_hold.swaps after the first ECO's route, flow/eco_hold_fix.swaps after a pass of
-# flow/eco_fix.tcl), which mends the last misses found on that routed layout. Fails if an instance is missing or no longer has
-# the listed cell.
-
+# back. ECO_APPLY_LISTS names the lists, applied in turn: the list of flow/eco_vt.tcl in one session, then
+# that of flow/eco_hold_find.tcl, chosen on the database the first session wrote, in another. Fails if a
+# list is missing, or an instance is missing or no longer has the listed cell.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
 
 set lines {}
-if {![info exists ::env(ECO_HOLD_SWAPS)] || $::env(ECO_HOLD_SWAPS) eq ""} {
-  error "eco_vt_apply: ECO_HOLD_SWAPS names no committed swap list"
+if {![info exists ::env(ECO_APPLY_LISTS)] || [string trim $::env(ECO_APPLY_LISTS)] eq ""} {
+  error "eco_vt_apply: ECO_APPLY_LISTS names no swap list"
 }
-puts "eco_vt_apply: lists $::env(RESULTS_DIR)/6_1_fill_vt.swaps and $::env(ECO_HOLD_SWAPS)"
-foreach file [list $::env(RESULTS_DIR)/6_1_fill_vt.swaps $::env(ECO_HOLD_SWAPS)] {
+puts "eco_vt_apply: lists $::env(ECO_APPLY_LISTS)"
+foreach file $::env(ECO_APPLY_LISTS) {
   if {![file exists $file]} {
     error "eco_vt_apply: no swap list $file"
   }

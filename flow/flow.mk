@@ -50,16 +50,12 @@ report-physical: $(PHYSICAL_RESULTS)/$(PHYSICAL_STAGE).odb
 ECO_RESULTS = $(FLOW_WORK_HOME)/results/asap7/chukar/eco
 # Passes of flow/eco_fix.tcl after the first ECO's route, each on the previous pass's routed database: a
 # route can detour a few nets that the pass before it repaired, and the next pass times them as routed.
-# full-08's single ECO route left 13 data nets and one clock net above the leaves over the 70 ps slew limit
-# at SS, every data driver already SLVT, so no threshold-voltage swap could mend them; the release run
-# makes one such pass (a second detailed route of the whole die, 45 min in full-08).
+# full-08's single ECO route left 13 data nets with SLVT drivers and the top clock net clknet_2_2_0 over
+# the 70 ps slew limit at SS, which no threshold-voltage swap can mend; the release run makes one such
+# pass (a second detailed route of the whole die, 45 min in full-08).
 ECO_FIX_PASSES ?= 1
-# The committed threshold-voltage swaps that 'make eco-vt' applies after a route: flow/eco_hold.swaps
-# after the first ECO's route, flow/eco_hold_fix.swaps after each pass of flow/eco_fix.tcl. Each list
-# names the cells of the routed database it was proposed on (make eco-hold-find).
-ECO_HOLD_SWAPS ?= flow/eco_hold.swaps
 eco: finish flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_guides.tcl flow/scan_out_repeaters.tcl \
-     flow/clock_split.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_hold.swaps flow/eco_hold_fix.swaps flow/eco_fix.tcl \
+     flow/clock_split.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_hold_find.tcl flow/eco_fix.tcl \
      flow/eco_trunk_guides.tcl \
      flow/eco_slew.tcl
 	mkdir -p $(ECO_RESULTS)
@@ -89,36 +85,43 @@ eco-route:
 	test -s $(ECO_RESULTS)/6_1_fill.odb || { echo "eco-route: no routed database"; exit 1; }
 	$(MAKE) --no-print-directory eco-vt
 
-# Threshold-voltage swaps on the routed, filled database for the setup paths left under the margin
-# (flow/eco_vt.tcl; no wire changes), then the final report and GDS
-eco-vt: flow/eco_vt.tcl flow/eco_vt_apply.tcl $(ECO_HOLD_SWAPS) flow/eco_extract.tcl
+# Threshold-voltage swaps on the routed, filled database (no wire changes): the cells of the setup paths
+# left under the margin and the drivers of slow data pins (flow/eco_vt.tcl), then the registers and cells
+# of the last setup and hold misses (make eco-hold-find), then the final report and GDS
+eco-vt: flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_hold_find.tcl flow/eco_extract.tcl
 	test -s $(ECO_RESULTS)/6_1_fill.odb || { echo "eco-vt: no routed database"; exit 1; }
 	rm -f $(ECO_RESULTS)/6_1_fill_vt.swaps
 	$(ORFS_MAKE) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_vt.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_vt
-	ECO_HOLD_SWAPS=$(abspath $(ECO_HOLD_SWAPS)) $(ORFS_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_vt_apply.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco_vt_apply
+	ECO_APPLY_LISTS=$(abspath $(ECO_RESULTS))/6_1_fill_vt.swaps $(ORFS_MAKE) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=flow/eco_vt_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_vt_apply
+	$(MAKE) --no-print-directory eco-hold-find ECO_FIND_INPUT=6_1_fill
+	ECO_APPLY_LISTS=$(abspath $(ECO_RESULTS))/6_hold_find.swaps $(ORFS_MAKE) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=flow/eco_vt_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_vt_apply_find
 	$(ORFS_MAKE) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
-# Proposed threshold-voltage swaps for the last hold and setup misses of the routed ECO database
-# (flow/eco_hold_find.tcl), to be copied into the list of that route (ECO_HOLD_SWAPS above): up to four
-# rounds, each a session of its own, until a round adds none
+# Threshold-voltage swaps for the last hold and setup misses of a routed ECO database
+# (flow/eco_hold_find.tcl) on ECO_FIND_INPUT (6_1_fill unless set): up to four rounds, each a session of
+# its own, until a round adds none. The list is 6_hold_find.swaps in the ECO variant's results.
+ECO_FIND_INPUT ?= 6_1_fill
 ECO_FIND_SCRIPT ?= flow/eco_hold_find.tcl
 eco-hold-find: flow/eco_hold_find.tcl flow/eco_extract.tcl
-	test -s $(ECO_RESULTS)/6_final.odb || { echo "eco-hold-find: no routed ECO database"; exit 1; }
+	test -s $(ECO_RESULTS)/$(ECO_FIND_INPUT).odb || { echo "eco-hold-find: no routed database $(ECO_FIND_INPUT)"; exit 1; }
 	rm -f $(ECO_RESULTS)/6_hold_find.swaps $(ECO_RESULTS)/6_hold_find.spef
 	for round in 1 2 3 4; do \
-	  ECO_FIND_ROUND=$$round $(ORFS_MAKE) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=eco run \
-	    RUN_SCRIPT=$(ECO_FIND_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_hold_find_$$round || exit 1; \
+	  ECO_FIND_INPUT=$(ECO_FIND_INPUT) ECO_FIND_ROUND=$$round $(ORFS_MAKE) NUM_CORES=$(ROUTE_THREADS) \
+	    FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_FIND_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_hold_find_$$round || exit 1; \
 	  grep -q "round $$round: 0 new swaps" $(FLOW_WORK_HOME)/logs/asap7/chukar/eco/6_0_eco_hold_find_$$round.log && break; \
 	done; \
-	echo "eco-hold-find: proposal in $(ECO_RESULTS)/6_hold_find.swaps"; cat $(ECO_RESULTS)/6_hold_find.swaps
+	test -f $(ECO_RESULTS)/6_hold_find.swaps || { echo "eco-hold-find: no list written"; exit 1; }; \
+	echo "eco-hold-find: $$(wc -l < $(ECO_RESULTS)/6_hold_find.swaps) swaps in $(ECO_RESULTS)/6_hold_find.swaps"; \
+	cat $(ECO_RESULTS)/6_hold_find.swaps
 
 # Second ECO pass on the routed ECO database (flow/eco_fix.tcl): the misses that the first pass's route
 # left, timed on its routed wires, and the clock nets above the leaves moved to the trunk layers; then
 # its detailed route, the threshold-voltage step, the final report and GDS
 eco-fix: flow/eco_fix.tcl flow/eco_trunk_guides.tcl flow/eco_extract.tcl flow/clock_split.tcl flow/eco_guides.tcl \
-         flow/eco_slew.tcl flow/eco_hold_fix.swaps
+         flow/eco_slew.tcl
 	test -s $(ECO_RESULTS)/6_final.odb || { echo "eco-fix: no routed ECO database"; exit 1; }
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_2_fix_in.odb
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_2_fix_in.sdc
@@ -126,7 +129,7 @@ eco-fix: flow/eco_fix.tcl flow/eco_trunk_guides.tcl flow/eco_extract.tcl flow/cl
 	$(ORFS_MAKE) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_fix.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_fix
 	test -s $(ECO_RESULTS)/6_2_fix_repaired.odb || { echo "eco-fix: no repaired database"; exit 1; }
-	$(MAKE) --no-print-directory eco-route ECO_ROUTE_INPUT=6_2_fix_repaired ECO_HOLD_SWAPS=flow/eco_hold_fix.swaps
+	$(MAKE) --no-print-directory eco-route ECO_ROUTE_INPUT=6_2_fix_repaired
 
 # Pictures of a saved database (IMAGE_STAGE, 3_place unless named): the layout, and the estimated
 # congestion, each also reduced to 900 pixels wide for the documents

@@ -88,11 +88,11 @@ Icarus and every run of the top-level bench on the RTL. Other targets:
 | `make scan-shift` | Shifts a pattern through every scan chain of the final netlist in Verilator |
 | `make scan-shift-bad` | Runs the scan shift check on damaged copies, each of which must fail |
 | `make signoff-ci` | Runs sign-off's function checks (lock, design, bench) |
-| `make eco` | Splits the clock nets with load pins over 40 ps at SS by copying their drivers (up to four passes, the top of each tree left alone), upsizes a clock gate that drives one slow load to ICGx8DC and a memory's own clock driver over 40 ps to BUFx16f, repairs slew, setup and hold on the routed database (its own extraction, with via resistances, over placement estimates for the nets it changes), resizes the driver of or buffers each data net still over its slew target on the routed wires (`flow/eco_slew.tcl`), rebuilds the repeaters of the scan_out ports, adds the pclk port buffer, gives every net a guide and the clock nets above the leaves guides on M6 and M7, routes every net again from its guides and runs `make eco-vt` (variant `eco`); `ECO_FIX_PASSES=N` adds N passes of `make eco-fix` (none by default, since each costs a detailed route of the whole die) |
+| `make eco` | Splits the clock nets with load pins over 40 ps at SS by copying their drivers (up to four passes, the top of each tree left alone), upsizes a clock gate that drives one slow load to ICGx8DC and a memory's own clock driver over 40 ps to BUFx16f, repairs slew, setup and hold on the routed database (its own extraction, with via resistances, over placement estimates for the nets it changes), resizes the driver of or buffers each data net still over its slew target on the routed wires (`flow/eco_slew.tcl`), rebuilds the repeaters of the scan_out ports, adds the pclk port buffer, gives every net a guide and the clock nets above the leaves guides on M6 and M7, routes every net again from its guides and runs `make eco-vt` (variant `eco`); then runs `make eco-fix` `ECO_FIX_PASSES` times (once unless set; each pass costs a detailed route of the whole die) |
 | `make eco-route` | Runs the ECO's detailed route again from its repaired database (every signal wire destroyed, every net routed from its guides), then `make eco-vt` |
 | `make eco-fix` | One more ECO pass on the ECO's latest routed database: times every net as routed with its own extraction, splits the clock nets still over the split limits, repairs slew, setup and hold, resizes the driver of or buffers each data net that `repair_design` leaves over its slew target on the routed wires (`flow/eco_slew.tcl`), moves the long M2 to M5 guides of the clock nets above the leaves to M6 and M7, then routes every net from its guides again (`make eco-route ECO_ROUTE_INPUT=6_2_fix_repaired`) and runs `make eco-vt` |
-| `make eco-vt` | Extracts the ECO's routed database and moves the cells of each setup path under 5 ps, and the driver of each data pin over 66 ps of slew, from LVT or RVT to SLVT (same footprint, no wire changed), applies the committed hold swaps of `flow/eco_hold.swaps`, then the final report and GDS |
-| `make eco-hold-find` | Proposes threshold-voltage swaps for the last misses of the ECO's routed database, in rounds of their own sessions: the launching register of each setup path under 0 ps to SLVT, and one cell of each hold path under 2 ps to its slower variant where its setup keeps 30 ps; the proposal is copied into `flow/eco_hold.swaps`, which `make eco-vt` applies |
+| `make eco-vt` | Extracts the ECO's routed database and moves the cells of each setup path under 5 ps, and the driver of each data pin over 66 ps of slew, from LVT or RVT to SLVT (same footprint, no wire changed), then runs `make eco-hold-find` on the result and applies its list, then the final report and GDS |
+| `make eco-hold-find` | Chooses threshold-voltage swaps for the last misses of a routed ECO database (`ECO_FIND_INPUT`, `6_1_fill` unless set), in rounds of their own sessions: the launching register of each setup path under 0 ps to SLVT, or else its capturing register, where the hold paths through it keep 15 ps, and one cell of each hold path under 2 ps to its slower variant where its setup keeps 30 ps; the list is `6_hold_find.swaps` in the ECO results, which `make eco-vt` applies |
 | `make views` | Writes the hand-off views of the ECO's database (`VIEWS_DATABASE` names another) into `build/chukar/views`: GDS, abstract LEF, netlist, SPEF, a Liberty model for each of SS, TT and FF, and the SDC of each mode |
 | `make views-commit` | Copies the abstract LEF and the three Liberty models into `views/`, where sign-off holds them equal to freshly built ones |
 | `make timing-reports` | Writes setup and hold of both modes at SS, TT and FF with the end-of-life grade and the routed parasitics into `build/chukar/reports`, one session each, and a summary |
@@ -109,8 +109,10 @@ flow's final report in 1 h 11 min (the views of `full-07` came after 2 h 7 min),
 (`DETAILED_ROUTE_END_ITERATION`); the sign-off command then takes about an hour and the project's scripts
 about 15 minutes.
 
-Kept from an earlier layout, outside the build and CI: `runs/full-07-hold.swaps`, the one hold swap of
-`full-07`'s routed database, which `make eco-vt` applied as `flow/eco_hold.swaps` at commit 985b4d2.
+Kept from earlier layouts, outside the build and CI: `runs/full-07-hold.swaps`, the one hold swap of
+`full-07`'s routed database, which `make eco-vt` applied as `flow/eco_hold.swaps` at commit 985b4d2, and
+`runs/full-08-hold.swaps`, the 28 swaps of `full-08`'s first routed ECO database, which it applied as
+`flow/eco_hold.swaps` at commits 8a6b21e to 6c44d89. The flow now applies the finder's list itself.
 
 ## Documents
 
