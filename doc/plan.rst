@@ -650,7 +650,9 @@ hold the clock nets to it. The ECO on the routed database aims every clock net p
 report-physical`` checks every such pin against 45 ps at SS. The ECO splits a net with slow pins among
 copies of its driver, leaves the three nets below each clock port alone (a copy loads the net above it),
 and upsizes the driver of a single slow load: a memory's clock buffer to BUFx16f, and a clock gate that
-drives the root buffer of its gated tree to ICGx8DC. Port budgets are 560 ps of input delay on the beam stream,
+drives the root buffer of its gated tree to ICGx8DC. A second ECO pass times the first pass's routed
+wires, splits again, and moves the driver of a top net with a load pin over 60 ps toward its loads, to
+the point where the worse of the net it drives and the net that feeds it is fastest. Port budgets are 560 ps of input delay on the beam stream,
 625 ps of output delay on the symbol stream and 4 ns each way on APB.
 
 Size
