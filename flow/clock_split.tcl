@@ -402,6 +402,34 @@ proc clock_net_worst_load {net} {
   return $worst
 }
 
+# Put a cell on the row whose origin lies nearest its own, at the nearest site of that row, in the row's
+# orientation
+proc clock_snap_to_row {block inst} {
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance inf
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] rx ry
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x + [[$inst getMaster] getWidth] > [$box xMax]} {
+      continue
+    }
+    if {abs($ry - $y) < $best_distance} {
+      set best $row
+      set best_distance [expr {abs($ry - $y)}]
+    }
+  }
+  if {$best eq ""} {
+    error "clock_snap_to_row: no row holds [$inst getName] at ($x, $y)"
+  }
+  lassign [$best getOrigin] rx ry
+  set pitch [$best getSpacing]
+  set x [expr {$rx + int(round(double($x - $rx) / $pitch)) * $pitch}]
+  $inst setOrient [$best getOrient]
+  $inst setLocation $x $ry
+  $inst setPlacementStatus PLACED
+}
+
 # Move the driver of a top net toward its loads. The split leaves the three nets below each clock port
 # alone (clock_split above), so a top net whose loads lie far from its driver keeps its slow pins: after
 # full-08's first ECO route, clknet_2_2_0_clock_port_net ran from its BUFx24 at (224, 91) um to five
@@ -474,6 +502,9 @@ proc clock_top_relocate {block limit} {
       clock_split_log "  no position is better; the driver stays"
       continue
     }
+    # On the row nearest its new place, aligned to the row's sites and in the row's orientation, so that
+    # the caller's legalization has only overlaps to mend
+    clock_snap_to_row $block $driver_inst
     foreach renamed [list $net $feed] {
       set name [$renamed getName]
       if {![string match *_moved $name]} {
@@ -486,4 +517,36 @@ proc clock_top_relocate {block limit} {
   }
   clock_split_log "$moved top net drivers moved"
   return $moved
+}
+
+# Cells off the site grid: each placed cell whose origin is not the origin of a row that holds it, or
+# not on one of that row's sites. Returns their instances.
+proc placement_off_grid {block} {
+  set rows [dict create]
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] rx ry
+    set box [$row getBBox]
+    dict lappend rows $ry [list [$box xMin] [$box xMax] $rx [$row getSpacing]]
+  }
+  set off {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] || [$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set aligned 0
+    if {[dict exists $rows $y]} {
+      foreach segment [dict get $rows $y] {
+        lassign $segment x0 x1 rx pitch
+        if {$x >= $x0 && $x < $x1 && ($x - $rx) % $pitch == 0} {
+          set aligned 1
+          break
+        }
+      }
+    }
+    if {!$aligned} {
+      lappend off $inst
+    }
+  }
+  return $off
 }

@@ -134,7 +134,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set was [dict get $before $name]
-  if {[lindex $was 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+  # The same cell where it stood (a driver that clock_top_relocate moved is legalized too)
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {$was eq $now && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -142,6 +144,10 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+set off_grid [placement_off_grid $block]
+foreach inst $off_grid {
+  eco_log "off the site grid: [$inst getName] [[$inst getMaster] getName] at [$inst getLocation]"
 }
 check_placement
 
