@@ -11,8 +11,8 @@
 # This pass reads the routed database with its own extraction of the routed wires, so every net is
 # timed as routed: it splits the clock nets still over the split limits and moves the drivers of slow
 # top nets toward their loads (flow/clock_split.tcl), repairs slew, capacitance, setup and hold with the
-# first ECO's cells and margins, resizes the driver of or buffers each data net that repair_design
-# leaves over the slew target on its routed wires
+# first ECO's cells and margins, resizes the driver of or buffers each data net over the slew target
+# on its routed wires, before repair_design and again for what it leaves
 # (flow/eco_slew.tcl; after the second pass, _231709_/A stayed at 82.6 ps on a net the route had
 # detoured), moves the long lower-layer guides of the clock nets above the leaves to M6 and M7
 # (flow/eco_trunk_guides.tcl), and saves the database for the ECO's detailed route (flow/eco_route.tcl
@@ -112,9 +112,14 @@ report_tns -digits 1
 if {![info exists ::env(ECO_SETUP_MARGIN)] || $::env(ECO_SETUP_MARGIN) eq ""} {
   set ::env(ECO_SETUP_MARGIN) 10
 }
-repair_design -slew_margin $::env(SLEW_MARGIN)
-# The pins that repair_design leaves over the slew target on their routed wires (flow/eco_slew.tcl)
+# The data pins over the slew target on their routed wires first (flow/eco_slew.tcl), while every net
+# is timed as routed: repair_design times a net whose driver it resizes on its placement estimate again.
+# In full-08's second pass it resized the driver of net136863 (_201835_/A at 81.0 ps, 15.4 fF of wire
+# where its half-perimeter is 35 um) from BUFx3 to BUFx4 on that estimate, and the pin came back at
+# 70.5 ps on the routed wires. Then repair_design, and the same step again for what it leaves.
 source flow/eco_slew.tcl
+eco_slew_repair $block
+repair_design -slew_margin $::env(SLEW_MARGIN)
 eco_slew_repair $block
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100 \
   -setup_margin $::env(ECO_SETUP_MARGIN)
