@@ -119,6 +119,12 @@ if {![info exists ::env(ECO_SETUP_MARGIN)] || $::env(ECO_SETUP_MARGIN) eq ""} {
 # 70.5 ps on the routed wires. Then repair_design, and the same step again for what it leaves.
 source flow/eco_slew.tcl
 eco_slew_repair $block
+# The new nets on their placement estimate, every other net on its routed wires again: repair_design
+# stops on the parasitics left by cells and nets made outside the resizer (EST-0104)
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 repair_design -slew_margin $::env(SLEW_MARGIN)
 eco_slew_repair $block
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100 \
