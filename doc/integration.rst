@@ -209,8 +209,8 @@ Clock latency
 -------------
 
 Balance your clock tree so that the registers that exchange data with a copy are clocked at the copy's
-mean register arrival. The figures below come from the routed database of ``full-08``, the database of
-the committed views; the release's views will give the final ones. The timing models also carry the
+mean register arrival. The figures below come from the routed database of ``full-08`` after its second ECO pass, the
+database of the committed views; the release's views will give the final ones. The timing models also carry the
 insertion delay of ``clk`` and ``pclk`` as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
 .. list-table::
@@ -222,11 +222,11 @@ insertion delay of ``clk`` and ``pclk`` as ``min_clock_tree_path`` and ``max_clo
      - Printed by
    * - Mean arrival of ``clk`` and ``pclk`` at the registers, as the port budgets count it, at SS, TT
        and FF
-     - ``clk`` 260.2, 212.1 and 186.0 ps; ``pclk`` 93.0, 76.0 and 66.9 ps (a port buffer beside
+     - ``clk`` 262.7, 214.4 and 188.3 ps; ``pclk`` 93.3, 76.3 and 67.2 ps (a port buffer beside
        ``pclk``)
      - ``make views``, in ``chukar_ss.latency``, ``chukar_tt.latency`` and ``chukar_ff.latency``
    * - Insertion delay of ``clk`` over every sink, SRAM clock pins included, at SS
-     - 340.3 ps, late and derated (registers from 275.8 ps)
+     - 343.2 ps, late and derated (registers from 273.2 ps)
      - ``make report-physical``
 
 Power
@@ -265,19 +265,19 @@ grid over each copy that connects Pad to M9.
 Sign-off allows a static drop of 3% of the supply on each rail. The block takes 1% of it, from its M9
 pins to its cells, and leaves 2% to your grid, from the supply bumps to the block's M9 pins. Sign-off
 measures the block's own drop with the grid fed at its M9 pins, at the power of the workload, with each
-SRAM counted at 2 mW, and holds it to the block's 1%. On the routed database of ``full-08`` the worst
-drop is 5.49 mV (0.78%) on VDD and 4.82 mV (0.69%) on VSS, with averages of 0.29 and 0.26 mV, so your
-grid has at least 2% of the supply on each rail.
+SRAM counted at 2 mW, and holds it to the block's 1%. On the routed database of ``full-08`` after its second ECO
+pass the worst drop is 5.49 mV (0.78%) on VDD and 4.80 mV (0.69%) on VSS, with averages of 0.31 and
+0.28 mV, so your grid has at least 2% of the supply on each rail.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 25 35
 
    * - Figure
-     - Value (``full-08``, routed, after its ECO)
+     - Value (``full-08``, routed, after its second ECO pass)
      - Produced by
    * - Power of one copy on the workload, at TT
-     - 80.1 mW (an estimate: the SRAMs are counted at 2 mW each)
+     - 80.3 mW (an estimate: the SRAMs are counted at 2 mW each)
      - ``make signoff``, the drop analysis
    * - Static drop inside the block, worst and average
      - VDD 0.78% and 0.04%, VSS 0.69% and 0.04% (estimates)

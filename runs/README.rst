@@ -399,3 +399,21 @@ gates, OCV and uncertainty. WNS and TNS are setup figures of the ``func`` mode o
      - 0 (router); sign-off's DRC passes
      - 26,521
      - ``full-08.rst``
+   * - full-08, second ECO pass
+     - the first ECO's routed database (8a6b21e); pass at c38d492 (a first attempt at 10a8225); views
+       and sign-off 668fbaf
+     - ``flow/eco_fix.tcl`` on the first ECO's routed database: clock split (3 passes, 7 copies), the
+       driver of ``clknet_2_2_0_clock_port_net`` moved toward its loads, the routed-slew step first (209
+       drivers resized, 137 buffers), ``repair_design`` (189 buffers), 33 setup and 602 hold buffers;
+       its route from the guides (0 violations, 43 min, 47.8 GB), threshold-voltage step (34 cells to
+       SLVT), the finder (no swap), views; sign-off (SIGNOFF FAIL on the stale pending row of the mended
+       setup miss; electrical open, one pin at 71.4 ps; slack met everywhere), own scripts (10 of 11
+       pass, clock net slew fails at 62.5 ps), scan shift 12 of 12, timing reports, drop maps
+     - 202,880
+     - +0.4
+     - 0
+     - +5.7
+     - 0
+     - 0 (router); sign-off's DRC passes
+     - 26,603
+     - ``full-08.rst``

@@ -166,19 +166,104 @@ committed, ``signoff run signoff/chukar.toml --record -j 12``, ``make report-phy
 PHYSICAL_RESULTS=build/chukar/results/asap7/chukar/eco``, ``make scan-shift`` on the ECO's netlist,
 ``make -j6 timing-reports`` and ``make ir-map``.
 
+The second ECO pass
+-------------------
+
+``make eco`` now runs one pass of ``flow/eco_fix.tcl`` after the first ECO's route (``ECO_FIX_PASSES``
+1), and ``make eco-vt`` runs the finder itself and applies its list (``flow/eco_hold.swaps`` is now
+``runs/full-08-hold.swaps``). The pass ran twice on the first ECO's routed database above (the one
+sign-off judged at ca168d8), on a copy kept under ``/var/cache``; no step before it ran again.
+
+Attempt a, at 10a8225 (``make eco-fix``):
+
+- Clock split: 3 passes with 5, 1 and 1 copies. ``clknet_2_2_0_clock_port_net``, left alone by the
+  split as a top net, had its driver moved half of the way to its loads' centre, from (224.0, 90.9) to
+  (226.8, 67.9) um: by the placement estimate the worst load pin went from 75.2 to 52.6 ps and the net
+  that feeds the driver, ``clknet_0_clock_port_net``, from 43.8 to 53.3 ps (three quarters of the way
+  gave 42.9 and 59.5 ps). The first run of the pass, at b5ef610, stopped at legalization: the moved
+  driver had been locked where it stood off the site grid (mended in 10a8225).
+- Repairs: 407 slew buffers in 302 nets, 7 drivers resized and 1 buffer on routed-slew nets, 33 setup
+  buffers, 602 hold buffers; 1,284 cells new, resized or moved, 2,519 nets routed again.
+- Route from the guides: 0 violations, 43 min 38 s, peak 47.8 GB. Threshold-voltage step: 83 cells to
+  SLVT; setup +1.9 ps and hold +4.2 ps (its own extraction); the finder found nothing to swap.
+- One data pin over 70 ps: ``_201835_/A`` at 70.5 ps, on ``net136863``, whose driver ``repair_design``
+  had resized from BUFx3 to BUFx4 on the placement estimate of a net that the route takes 2.5 times its
+  half-perimeter (15.4 fF of wire). No threshold-voltage swap of the driver, the cell before it or the
+  net's loads brought it under 70 ps (probe, 70.4 to 70.6 ps). Sign-off was not run on this database.
+
+Attempt b, at c38d492 (``make eco-fix`` from the same first-ECO database): the routed-slew step
+(``flow/eco_slew.tcl``) now runs first, on every net as routed, then ``repair_design``, then the step
+again. The first run of this order, at 83a0a26, stopped in ``repair_design`` on the parasitics that the
+step's new nets left (EST-0104); c38d492 reads the placement estimate and the routed extraction again
+between the two.
+
+- Clock split and driver move as in attempt a.
+  Before the repairs (changed nets on their estimate) setup -17.8 ps and hold -27.7 ps in both attempts.
+- Repairs: the routed-slew step first, 1,181 pins over its 56 ps target on 331 nets: 209 drivers resized
+  and 137 buffers; then ``repair_design`` 189 buffers in 108 nets; the step again, 1 driver; 33 setup
+  buffers, 176 cells resized, 602 hold buffers. 1,342 cells new, resized or moved, 2,601 nets routed
+  again.
+- Route from the guides: 0 violations, 42 min 42 s, peak 47.8 GB. Threshold-voltage step: 34 cells to
+  SLVT (one for slew); setup +0.4 ps and hold +3.0 ps (its own extraction); the finder found nothing to
+  swap.
+- One data pin over 70 ps in the step's own extraction: ``_226103_/A2`` at 71.4 ps, the one load of
+  ``net126724``, 36 um from its driver, a BUFx2 (SLVT) of the flow's placement repair whose output is
+  at 68.5 ps on 11.3 fF of wire. The routed-slew step had taken that driver from LVT to SLVT (59.5 to
+  51.8 ps on the first route's wires); the pass's route, which routes every net again from its guides,
+  gave the net a longer wire. No swap mends it.
+
+Sign-off after the second pass
+------------------------------
+
+Attempt b's database, with its views committed as 668fbaf, the sign-off command at 668fbaf
+(``signoff run signoff/chukar.toml --record -j 12``, 1 h 8 min)::
+
+    OPEN  electrical   11 of 13 items passed
+        fail slew/func/SS: 1 pins over; worst _226103_/A2 0.07141 ns (at most 0.07) [open: ...]
+        fail slew/shift/SS: 1 pins over; worst _226103_/A2 0.07141 ns (at most 0.07) [open: ...]
+    FAIL  slack        36 of 37 items passed
+        fail pending/setup/func/SS: nothing fails under the pending row chukar:slack:setup/func/SS:
+          remove the row
+    SIGNOFF FAIL chukar (not signed off): 27 passed; failed: slack; open: electrical; not applicable:
+      frozen, antenna, levels, faults, record
+
+- Slack: every setup and hold item passes, both modes, SS, TT and FF: setup +0.4 ps at SS in ``func``,
+  hold +5.7 ps at FF. The one failed item is the pending row of full-08's setup miss, which no longer
+  fails; the row is now removed, so the same result would read SIGNOFF OPEN (not run again).
+- Slew: one pin over 70 ps at SS, ``_226103_/A2`` at 71.4 ps (above), none at TT and FF; the row of
+  ``signoff/pending`` now names it.
+- Drop (estimates, SRAMs at 2 mW): VDD 0.78% (5.49 mV), VSS 0.69% (4.80 mV); the drop goal passes.
+  Power 80.3 mW at TT.
+- Routing, LVS, DRC, grid, macros, equivalence, the bench, coverage, mutants, the gate-level runs (24 of
+  24), power, placement, timing constraints and ``rebuilt`` pass. 202,880 cells routed, cell area
+  26,603 um2, 1,045,138 um of wire (``runs/signoff.csv``).
+
+Project scripts on the same database, as ``make signoff`` runs them:
+
+- ``make report-physical``: 10 of 11 pass. Skew of ``clk`` 70.0 ps at SS (273.2 to 343.2 ps) and 45.2 ps
+  at FF; insertion delay 343.2 ps at SS; ``pclk`` skew 7.9 ps; trunk-layer share 92.3%; SLVT 10.1%; hold
+  buffers 2.2% (7,767); utilization 61.3%. Clock net slew at SS fails: 17 of 27,643 pins over 45 ps,
+  worst 62.5 ps at ``clkbuf_3_3_0_clock_port_net_split0_split0/A``; every pin listed is a buffer input on
+  a top net below the clock port (53.8 to 62.5 ps), ``clkbuf_3_5_0_clock_port_net_split0/A`` now at
+  59.4 ps against 83.7 ps before the pass.
+- ``make scan-shift``: 12 of 12 chains.
+- ``make timing-reports``: agrees with sign-off (setup +0.4 ps at SS and hold +5.7 ps at FF in ``func``;
+  ``shift`` setup +852.7 ps at SS).
+- ``make ir-map``: worst 0.784% on VDD and 0.685% on VSS, mean pin drop 0.044% and 0.040%; the maps
+  differ little from ``full-08-ir-vdd.png`` and ``full-08-ir-vss.png`` and were not committed again.
+
 Open after ``full-08``
 ----------------------
 
-- One setup endpoint at -0.4 ps at SS: the swap proposal tries only the launching register for setup,
-  and left it alone for its hold paths; the capture register or the path's sizes were not tried.
-- 19 pins over 70 ps at SS: the split's copies on the top net ``clknet_2_2_0_clock_port_net``, and data
-  pins whose drivers are already SLVT. A repair of either needs new cells and another route of the ECO.
-- Clock net pins over 45 ps at SS after three attempts (``full-06``'s split at 55 ps, ``full-07``'s at
-  40 ps in four passes, this run's clock-gate upsizing and the rule taken back): 15, worst 83.7 ps. The
-  top nets of the tree below each clock port are the next to serve, with a tree built for the limit or
-  repeaters on them; listed in ``signoff/pending``.
-- 2,826 hold buffers in this ECO against 810 in ``full-07``, from a worst hold of -46.1 ps before its
-  repairs: not traced. The upsized clock gates change the gated trees' arrivals, one possible cause.
+- One data pin at 71.4 ps against the 70 ps limit at SS after the second pass, on a net whose route
+  came out longer than the one its repair was timed on. A repair of it needs new cells and another
+  route; the pass's routed-slew target (56 ps) left this net 18 ps under the limit, and its new route
+  took 20 ps of that and more.
+- Clock net pins over 45 ps at SS after three attempts: 17, worst 62.5 ps, all on the top nets of the
+  tree below each clock port; listed in ``signoff/pending``.
+- A whole uninterrupted ``make signoff`` of one commit with the second pass in it (about 5 h 20 min by
+  this run's stage times), and ``signoff run --release``, were not run.
+- 2,826 hold buffers in the first ECO against 810 in ``full-07``, from a worst hold of -46.1 ps before its
+  repairs: not traced.
 - Sign-off's electrical check cannot hold clock nets to the SDC's 45 ps (a ``tool:`` row), tried again
-  with the installed OpenROAD: unchanged.
-- Not run: a whole uninterrupted ``make signoff`` of one commit, and ``signoff run --release``.
+  on 2026-12-27 with the installed OpenROAD: unchanged.

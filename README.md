@@ -6,27 +6,28 @@ beams with a fixed 24-cycle latency, tracks the 16 x 4 channel of each of the 11
 decisions between DMRS estimates, and rebuilds every group's MMSE filter each symbol. The block is closed
 flat on ASAP7 at 800 MHz at the end-of-life grade, with eight SRAM macros.
 
-![Routed layout of full-08 after its ECO: the four 64x256 memories on the north edge face east into channels of their own, and the weight memories on the south edge face west into their lanes' bays (make place-image IMAGE_STAGE=6_final on the ECO database)](doc/layout.png)
+![Routed layout of full-08 after its second ECO pass: the four 64x256 memories on the north edge face east into channels of their own, and the weight memories on the south edge face west into their lanes' bays (make place-image IMAGE_STAGE=6_final on the ECO database)](doc/layout.png)
 
-**Status: not signed off; release 1.0 not made.** The last whole run, `full-08`, lays out the RTL of
-`runs/function-03.rst` with a grid that feeds every rail end and single-load clock gates upsized by the
-ECO: `make signoff` from a clean checkout of commit 011fc91 to the flow's routed database, then the ECO
-again from that database at 6db964b (its first ECO used a clock split rule that was taken back), the
-threshold-voltage swaps proposed by `make eco-hold-find` (8a6b21e), the views, the sign-off command at
-ca168d8 and the project's scripts, in the order `make signoff` runs them (`runs/full-08.rst`). Its
-sign-off ended in **SIGNOFF FAIL**: 27 checks pass and two fail, both listed in `signoff/pending`: one
-setup endpoint misses by 0.4 ps at SS, and 19 pins exceed the 70 ps slew limit at SS (worst 83.7 ps at
-the input of a clock tree copy on a top net). Hold is met by +4.2 ps. The static drop is within the
-block's 1% share of the 3% limit: 0.78% on VDD and 0.69% on VSS (estimates with the typical-only SRAM
-views), so the drop goal passes. LVS, DRC, routing, grid, macros, equivalence, the bench, coverage,
-mutants, all gate-level runs (each with a detection latency of 24 cycles) and `rebuilt` pass. The
-project's own clock net slew check still misses after three attempts: 15 clock net pins over 45 ps at SS,
-worst 83.7 ps (`full-07`: 20, worst 62.8 ps); sign-off's electrical check cannot bind the SDC's
-clock-path limit in OpenSTA (a `tool:` row). The project's other scripts pass (`make report-physical`
-10 of 11: trunk-layer share 92.2%, insertion delay 340.3 ps, skew 64.5 ps, hold buffers 2.0%, SLVT
-10.0%, utilization 61.2%; `make scan-shift`: 12 of 12 chains). `full-07` reached SIGNOFF OPEN with
-the drop goal open; `full-05` reached SIGNOFF PASS on the frozen RTL on a database built stage by stage,
-never from a clean checkout.
+**Status: not signed off; release 1.0 not made.** The last layout, `full-08`, lays out the RTL of
+`runs/function-03.rst`: `make signoff` from a clean checkout of commit 011fc91 to the flow's routed
+database, the first ECO from it at 6db964b with the threshold-voltage swaps of its routed result
+(8a6b21e), and then the second ECO pass that `make eco` now runs (`flow/eco_fix.tcl`, at c38d492), with
+its route, its threshold-voltage step, the views (668fbaf), the sign-off command and the project's
+scripts (`runs/full-08.rst`). So it is not one uninterrupted `make signoff` of one commit. Its sign-off
+at 668fbaf ended in **SIGNOFF FAIL**, on one item: the pending row of the setup miss that the second
+pass mended still stood (now removed). Every setup and hold item passes at SS, TT and FF in both modes
+(setup +0.4 ps, hold +5.7 ps). One pin exceeds the 70 ps slew limit at SS, `_226103_/A2` at 71.4 ps,
+listed in `signoff/pending`, so the same result would read SIGNOFF OPEN; before the second pass 19 pins
+were over, worst 83.7 ps. The static drop is within the block's 1% share of the 3% limit: 0.78% on VDD
+and 0.69% on VSS (estimates with the typical-only SRAM views). LVS, DRC, routing, grid, macros,
+equivalence, the bench, coverage, mutants, all gate-level runs (each with a detection latency of 24
+cycles) and `rebuilt` pass. The project's own clock net slew check still misses after three attempts:
+17 clock net pins over 45 ps at SS, worst 62.5 ps, all on the top nets below the clock port; sign-off's
+electrical check cannot bind the SDC's clock-path limit in OpenSTA (a `tool:` row). The project's other
+scripts pass (`make report-physical` 10 of 11: trunk-layer share 92.3%, insertion delay 343.2 ps, skew
+70.0 ps, hold buffers 2.2%, SLVT 10.1%, utilization 61.3%; `make scan-shift`: 12 of 12 chains). `full-07` reached SIGNOFF OPEN
+with the drop goal open; `full-05` reached SIGNOFF PASS on the frozen RTL on a database built stage by
+stage, never from a clean checkout.
 
 ## Targets and results
 
@@ -37,30 +38,30 @@ never from a clean checkout.
 | Group update after its last tracked decision | at most 384 cycles | 318, also after 80 one-subcarrier and 320 one-beat symbols | `function-03`, RTL, 3dbeecd |
 | Mutants caught, all and control | 85% and 70% | 90% and 85% | `function-03`, 3dbeecd |
 | Bench coverage, lines and branches | 90% | 98.6% and 97.2% | `function-03`, 3dbeecd |
-| Instances | about 150,000 (corrected at RTL freeze) | 158,926 after synthesis, 201,912 routed after the ECO (taps and fill left out) | `full-08`, sign-off ca168d8 |
+| Instances | about 150,000 (corrected at RTL freeze) | 158,926 after synthesis, 202,880 routed after the second ECO pass (taps and fill left out) | `full-08`, sign-off 668fbaf |
 | Die area | 56,900 to 57,500 um2 | 57,481 um2, fixed | `place-05` |
 | Utilization at the floorplan | 52% | 52.1% (56.3% after placement) | `place-05` |
 | Core clock at SS, 0.63 V, 100 C, EOL derates | 1.25 ns | WNS -3.1 ps after placement (estimate at the SRAMs) | `place-05` |
 | Core clock on the flow's routed wires, before the ECO | 1.25 ns | WNS -67.0 ps, hold -46.1 ps (the ECO's extraction of the one-iteration route, both corners in one session) | `full-08`, 6db964b |
-| Core clock on the ECO's routed wires | 1.25 ns | WNS -27.4 ps and hold -2.5 ps after its route, -2.2 ps and -2.5 ps after its threshold-voltage step, -0.4 ps and +2.0 ps with the 28 swaps of `make eco-hold-find` (each step's own extraction) | `full-08`, 8a6b21e |
-| Clock insertion delay | at most 350 ps | 340.3 ps at SS, routed (registers from 275.8 ps) | `full-08`, ca168d8 |
-| Clock skew over every sink, SRAMs included | at most 80 ps | 64.5 ps at SS, 48.3 ps at FF, routed | `full-08`, ca168d8 |
-| Hold buffers | below 8% of cell area | 2.0% (7,165), routed | `full-08`, ca168d8 |
-| SLVT share | at most 25% | 10.0%, routed | `full-08`, ca168d8 |
-| Utilization | at most 70% | 61.2%, routed | `full-08`, ca168d8 |
-| Trunk-layer share, wire above the leaves on M6 and M7 | at least 90% | 92.2%, routed | `full-08`, ca168d8 |
-| Scan shift through all 12 chains | every chain | 12 of 12 on the routed netlist | `full-08`, ca168d8 |
-| Detailed route | no violation | the ECO's route from the guides, the final one: none after iteration 5, no cap, in 40 min 21 s (peak 47.8 GB); the flow's route before it stops after iteration 0 (17 min) | `full-08`, 6db964b |
-| Static IR drop per rail, the block's share | at most 1% (7 mV) of the 3% limit | 0.78% VDD (5.49 mV), 0.69% VSS (4.82 mV) (SRAMs at 2 mW, an estimate); `full-07`: 0.90% and 1.43% | `full-08`, sign-off ca168d8 |
-| Setup and hold, sign-off, both modes, SS, TT and FF | no miss | **missed**: setup -0.4 ps at SS in `func` on one endpoint (`u_lane[3].u_detect.sum_i[31]`); hold +4.2 ps, every other item passes | `full-08`, sign-off ca168d8 |
-| Routing rules, opens, shorts | none | none | `full-08`, sign-off ca168d8 |
-| LVS (traced: opens and shorts) and memory supplies | no miss | pass | `full-08`, sign-off ca168d8 |
-| DRC | no rule beyond a stock block's | pass | `full-08`, sign-off ca168d8 |
-| Slew at SS, data and clock pins (sign-off) | at most 70 ps | **missed**: 19 pins over at SS (5 at TT and FF), worst 83.7 ps at `clkbuf_3_5_0_clock_port_net_split0/A`; data pins among them up to 81.0 ps (`full-07`: none over) | `full-08`, sign-off ca168d8 |
-| Clock net slew at SS, every pin (`make report-physical`) | at most 45 ps | **missed** after three attempts: 15 of 27,629 pins over, worst 83.7 ps at `clkbuf_3_5_0_clock_port_net_split0/A` (`full-07`: 20 pins, 62.8 ps) | `full-08`, ca168d8 |
-| Register clock pin slew at TT (sign-off) | at most 45 ps | none over | `full-08`, sign-off ca168d8 |
-| Detection latency on the routed netlist, every gate-level run | 24 cycles | 24 in every run, on the synthesized and the final netlist (24 of 24 items) | `full-08`, sign-off ca168d8 |
-| Whole sign-off run, both modes, every corner | SIGNOFF PASS | **SIGNOFF FAIL**: 27 checks pass; slack (one setup endpoint, -0.4 ps) and electrical (19 pins over 70 ps) fail, both now listed in `signoff/pending`; the drop goal passes | `full-08`, sign-off ca168d8 |
+| Core clock on the ECO's routed wires | 1.25 ns | first ECO: WNS -27.4 ps and hold -2.5 ps after its route, -0.4 ps and +2.0 ps after its threshold-voltage step and 28 swaps; second pass: +0.4 ps and +3.0 ps after its route and threshold-voltage step, no swap left to make (each step's own extraction) | `full-08`, 8a6b21e and c38d492 |
+| Clock insertion delay | at most 350 ps | 343.2 ps at SS, routed (registers from 273.2 ps) | `full-08` second pass, 668fbaf |
+| Clock skew over every sink, SRAMs included | at most 80 ps | 70.0 ps at SS, 45.2 ps at FF, routed | `full-08` second pass, 668fbaf |
+| Hold buffers | below 8% of cell area | 2.2% (7,767), routed | `full-08` second pass, 668fbaf |
+| SLVT share | at most 25% | 10.1%, routed | `full-08` second pass, 668fbaf |
+| Utilization | at most 70% | 61.3%, routed | `full-08` second pass, 668fbaf |
+| Trunk-layer share, wire above the leaves on M6 and M7 | at least 90% | 92.3%, routed | `full-08` second pass, 668fbaf |
+| Scan shift through all 12 chains | every chain | 12 of 12 on the routed netlist | `full-08` second pass, 668fbaf |
+| Detailed route | no violation | the second ECO pass's route from the guides, the final one: none, in 42 min 42 s (peak 47.8 GB); the first ECO's: none after iteration 5, 40 min 21 s; the flow's route before them stops after iteration 0 (17 min) | `full-08`, 6db964b and c38d492 |
+| Static IR drop per rail, the block's share | at most 1% (7 mV) of the 3% limit | 0.78% VDD (5.49 mV), 0.69% VSS (4.80 mV) (SRAMs at 2 mW, an estimate); `full-07`: 0.90% and 1.43% | `full-08` second pass, sign-off 668fbaf |
+| Setup and hold, sign-off, both modes, SS, TT and FF | no miss | none: setup +0.4 ps at SS in `func`, hold +5.7 ps at FF (before the second pass: setup -0.4 ps on one endpoint) | `full-08` second pass, sign-off 668fbaf |
+| Routing rules, opens, shorts | none | none | `full-08` second pass, sign-off 668fbaf |
+| LVS (traced: opens and shorts) and memory supplies | no miss | pass | `full-08` second pass, sign-off 668fbaf |
+| DRC | no rule beyond a stock block's | pass | `full-08` second pass, sign-off 668fbaf |
+| Slew at SS, data and clock pins (sign-off) | at most 70 ps | **missed**: 1 pin over at SS, `_226103_/A2` at 71.4 ps, none at TT and FF (before the second pass: 19 pins, worst 83.7 ps) | `full-08` second pass, sign-off 668fbaf |
+| Clock net slew at SS, every pin (`make report-physical`) | at most 45 ps | **missed** after three attempts: 17 of 27,643 pins over, worst 62.5 ps at `clkbuf_3_3_0_clock_port_net_split0_split0/A`, all on the top nets below the clock port (before the second pass: 15 pins, 83.7 ps) | `full-08` second pass, 668fbaf |
+| Register clock pin slew at TT (sign-off) | at most 45 ps | none over | `full-08` second pass, sign-off 668fbaf |
+| Detection latency on the routed netlist, every gate-level run | 24 cycles | 24 in every run, on the synthesized and the final netlist (24 of 24 items) | `full-08` second pass, sign-off 668fbaf |
+| Whole sign-off run, both modes, every corner | SIGNOFF PASS | **SIGNOFF FAIL**: 27 checks pass; slack fails only on the stale pending row of the mended setup miss (now removed); electrical open on its pending row (one pin at 71.4 ps); the drop goal passes | `full-08` second pass, sign-off 668fbaf |
 
 Every figure names its run in `runs/README.rst`, where the commit of each run is recorded.
 
@@ -90,7 +91,7 @@ Icarus and every run of the top-level bench on the RTL. Other targets:
 | `make signoff-ci` | Runs sign-off's function checks (lock, design, bench) |
 | `make eco` | Splits the clock nets with load pins over 40 ps at SS by copying their drivers (up to four passes, the top of each tree left alone), upsizes a clock gate that drives one slow load to ICGx8DC and a memory's own clock driver over 40 ps to BUFx16f, repairs slew, setup and hold on the routed database (its own extraction, with via resistances, over placement estimates for the nets it changes), resizes the driver of or buffers each data net still over its slew target on the routed wires (`flow/eco_slew.tcl`), rebuilds the repeaters of the scan_out ports, adds the pclk port buffer, gives every net a guide and the clock nets above the leaves guides on M6 and M7, routes every net again from its guides and runs `make eco-vt` (variant `eco`); then runs `make eco-fix` `ECO_FIX_PASSES` times (once unless set; each pass costs a detailed route of the whole die) |
 | `make eco-route` | Runs the ECO's detailed route again from its repaired database (every signal wire destroyed, every net routed from its guides), then `make eco-vt` |
-| `make eco-fix` | One more ECO pass on the ECO's latest routed database: times every net as routed with its own extraction, splits the clock nets still over the split limits, repairs slew, setup and hold, resizes the driver of or buffers each data net that `repair_design` leaves over its slew target on the routed wires (`flow/eco_slew.tcl`), moves the long M2 to M5 guides of the clock nets above the leaves to M6 and M7, then routes every net from its guides again (`make eco-route ECO_ROUTE_INPUT=6_2_fix_repaired`) and runs `make eco-vt` |
+| `make eco-fix` | One more ECO pass on the ECO's latest routed database: times every net as routed with its own extraction, splits the clock nets still over the split limits, moves the driver of a top net with a load pin over 60 ps toward its loads, resizes the driver of or buffers each data net over its slew target on the routed wires (`flow/eco_slew.tcl`), before `repair_design` and again after it, repairs setup and hold, moves the long M2 to M5 guides of the clock nets above the leaves to M6 and M7, then routes every net from its guides again (`make eco-route ECO_ROUTE_INPUT=6_2_fix_repaired`) and runs `make eco-vt` |
 | `make eco-vt` | Extracts the ECO's routed database and moves the cells of each setup path under 5 ps, and the driver of each data pin over 66 ps of slew, from LVT or RVT to SLVT (same footprint, no wire changed), then runs `make eco-hold-find` on the result and applies its list, then the final report and GDS |
 | `make eco-hold-find` | Chooses threshold-voltage swaps for the last misses of a routed ECO database (`ECO_FIND_INPUT`, `6_1_fill` unless set), in rounds of their own sessions: the launching register of each setup path under 0 ps to SLVT, or else its capturing register, where the hold paths through it keep 15 ps, and one cell of each hold path under 2 ps to its slower variant where its setup keeps 30 ps; the list is `6_hold_find.swaps` in the ECO results, which `make eco-vt` applies |
 | `make views` | Writes the hand-off views of the ECO's database (`VIEWS_DATABASE` names another) into `build/chukar/views`: GDS, abstract LEF, netlist, SPEF, a Liberty model for each of SS, TT and FF, and the SDC of each mode |
@@ -104,7 +105,7 @@ Results go under `build/`, which you can link to a scratch disk. `make route` an
 router with 14 threads (`ROUTE_THREADS`) and the jemalloc allocator, which gives memory back between
 the router's batches, and add swap on the scratch disk where memory and swap together fall short of
 64 GB (`scripts/route_setup.sh`, which installs the allocator if it is missing). Run the router alone on
-the machine: it peaks at 48 GB. In `full-08` the ECO's route took 40 min and `make signoff` reached the
+the machine: it peaks at 48 GB. In `full-08` the ECO's routes took 40 and 43 min and `make signoff` reached the
 flow's final report in 1 h 11 min (the views of `full-07` came after 2 h 7 min), with the flow's route stopped after its first iteration
 (`DETAILED_ROUTE_END_ITERATION`); the sign-off command then takes about an hour and the project's scripts
 about 15 minutes.
