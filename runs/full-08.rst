@@ -166,6 +166,10 @@ committed, ``signoff run signoff/chukar.toml --record -j 12``, ``make report-phy
 PHYSICAL_RESULTS=build/chukar/results/asap7/chukar/eco``, ``make scan-shift`` on the ECO's netlist,
 ``make -j6 timing-reports`` and ``make ir-map``.
 
+The second pass: the first ECO's ``6_final.odb`` and ``6_final.sdc`` copied back into the ECO results,
+``make eco-fix`` (its pass, route, threshold-voltage step with the finder, final report and GDS), ``make
+-j3 views``, the views committed (668fbaf), then the sign-off command and the project's scripts as above.
+
 The second ECO pass
 -------------------
 
