@@ -233,7 +233,9 @@ Attempt b's database, with its views committed as 668fbaf, the sign-off command 
 
 - Slack: every setup and hold item passes, both modes, SS, TT and FF: setup +0.4 ps at SS in ``func``,
   hold +5.7 ps at FF. The one failed item is the pending row of full-08's setup miss, which no longer
-  fails; the row is now removed, so the same result would read SIGNOFF OPEN (not run again).
+  fails; the row is now removed. ``signoff run signoff/chukar.toml --only slack,electrical -j 8`` at
+  c34a7b7 on the same database, with its own output folder: slack 36 of 36 items passed, electrical open
+  on its row (SIGNOFF PARTIAL, as any run with ``--only``). The whole run was not made again.
 - Slew: one pin over 70 ps at SS, ``_226103_/A2`` at 71.4 ps (above), none at TT and FF; the row of
   ``signoff/pending`` now names it.
 - Drop (estimates, SRAMs at 2 mW): VDD 0.78% (5.49 mV), VSS 0.69% (4.80 mV); the drop goal passes.

@@ -17,8 +17,9 @@ scripts (`runs/full-08.rst`). So it is not one uninterrupted `make signoff` of o
 at 668fbaf ended in **SIGNOFF FAIL**, on one item: the pending row of the setup miss that the second
 pass mended still stood (now removed). Every setup and hold item passes at SS, TT and FF in both modes
 (setup +0.4 ps, hold +5.7 ps). One pin exceeds the 70 ps slew limit at SS, `_226103_/A2` at 71.4 ps,
-listed in `signoff/pending`, so the same result would read SIGNOFF OPEN; before the second pass 19 pins
-were over, worst 83.7 ps. The static drop is within the block's 1% share of the 3% limit: 0.78% on VDD
+listed in `signoff/pending` (before the second pass 19 pins were over, worst 83.7 ps). With the row
+removed, `signoff run --only slack,electrical` at c34a7b7 on the same database gave slack 36 of 36 and
+electrical open on its row (SIGNOFF PARTIAL, as any `--only` run); the whole run was not made again. The static drop is within the block's 1% share of the 3% limit: 0.78% on VDD
 and 0.69% on VSS (estimates with the typical-only SRAM views). LVS, DRC, routing, grid, macros,
 equivalence, the bench, coverage, mutants, all gate-level runs (each with a detection latency of 24
 cycles) and `rebuilt` pass. The project's own clock net slew check still misses after three attempts:
@@ -61,7 +62,7 @@ stage, never from a clean checkout.
 | Clock net slew at SS, every pin (`make report-physical`) | at most 45 ps | **missed** after three attempts: 17 of 27,643 pins over, worst 62.5 ps at `clkbuf_3_3_0_clock_port_net_split0_split0/A`, all on the top nets below the clock port (before the second pass: 15 pins, 83.7 ps) | `full-08` second pass, 668fbaf |
 | Register clock pin slew at TT (sign-off) | at most 45 ps | none over | `full-08` second pass, sign-off 668fbaf |
 | Detection latency on the routed netlist, every gate-level run | 24 cycles | 24 in every run, on the synthesized and the final netlist (24 of 24 items) | `full-08` second pass, sign-off 668fbaf |
-| Whole sign-off run, both modes, every corner | SIGNOFF PASS | **SIGNOFF FAIL**: 27 checks pass; slack fails only on the stale pending row of the mended setup miss (now removed); electrical open on its pending row (one pin at 71.4 ps); the drop goal passes | `full-08` second pass, sign-off 668fbaf |
+| Whole sign-off run, both modes, every corner | SIGNOFF PASS | **SIGNOFF FAIL**: 27 checks pass; slack fails only on the stale pending row of the mended setup miss (now removed; slack 36 of 36 in `--only slack,electrical` at c34a7b7); electrical open on its pending row (one pin at 71.4 ps); the drop goal passes | `full-08` second pass, sign-off 668fbaf |
 
 Every figure names its run in `runs/README.rst`, where the commit of each run is recorded.
 
