@@ -43,6 +43,7 @@ module beam_monitor (
   output logic          mon_done,
   output logic [3:0]    mon_group,
   output logic          mon_reseed,
+  output logic          step_taken,
   output logic          ev_swap,
   output logic          busy
 );
@@ -562,6 +563,21 @@ module beam_monitor (
       mon_group <= 4'd0;
     end else begin
       mon_group <= group;
+    end
+  end
+
+  // The step of a group's last tracked subcarrier has been taken, so its mon_done follows. The
+  // engine takes a data rebuild only on this, so that the monitor alone decides whether a tracked
+  // subcarrier falls inside the reseed chain. It comes with the group in mon_group.
+  logic step_line;
+
+  always_ff @(posedge clk) begin
+    if (rst || abandon) begin
+      step_line <= 1'b0;
+      step_taken <= 1'b0;
+    end else begin
+      step_line <= accept && track_index == 2'd3;
+      step_taken <= step_line;
     end
   end
 

@@ -93,6 +93,7 @@ module chukar #(
   logic mon_done;
   logic [3:0] mon_group;
   logic mon_reseed;
+  logic step_taken;
   logic ev_swap;
 
   // update engine outputs
@@ -401,6 +402,7 @@ module chukar #(
     .mon_done           (mon_done),
     .mon_group          (mon_group),
     .mon_reseed         (mon_reseed),
+    .step_taken         (step_taken),
     .ev_swap            (ev_swap),
     /* verilator lint_off PINCONNECTEMPTY */
     .busy               ()
@@ -424,6 +426,7 @@ module chukar #(
     .mon_done           (mon_done),
     .mon_group          (mon_group),
     .mon_reseed         (mon_reseed),
+    .step_taken         (step_taken),
     .active_bank        (active_bank),
     .dmrs_start         (dmrs_start),
     .dmrs_done          (dmrs_done),

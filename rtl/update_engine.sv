@@ -17,6 +17,7 @@ module update_engine #(
   input  logic          mon_done,
   input  logic [3:0]    mon_group,
   input  logic          mon_reseed,
+  input  logic          step_taken,
   input  logic [10:0]   active_bank,
   input  logic          dmrs_start,
   input  logic          dmrs_done,
@@ -459,10 +460,15 @@ module update_engine #(
   logic       launch;
   logic [3:0] launch_grp;
   logic       abandon;
+  logic       step_ok;
+  logic [3:0] step_grp;
 
+  // A data rebuild starts only from a tracked group whose last step the monitor took. A tracker
+  // done without it, inside the reseed chain or behind a running rebuild, drops the rebuild with
+  // an overrun.
   assign abandon = dmrs_start;
   assign busy = state == S_RUN;
-  assign trk_take = trk_done && !busy && !queue_busy;
+  assign trk_take = trk_done && step_ok && step_grp == trk_group && !busy && !queue_busy;
   assign mon_data = mon_done && !mon_reseed;
   assign pend = trk_take || state == S_WAIT;
   assign pend_grp = trk_take ? trk_group : trk_grp_q;
@@ -479,13 +485,21 @@ module update_engine #(
     if (rst || abandon) begin
       state <= S_IDLE;
       mon_seen <= 1'b0;
+      step_ok <= 1'b0;
       reseed_pend <= 1'b0;
       queue_busy <= 1'b0;
       ev_overrun <= 1'b0;
       upd_start <= 1'b0;
     end else begin
-      ev_overrun <= trk_done && (busy || queue_busy);
+      ev_overrun <= trk_done && !trk_take;
       upd_start <= trk_take;
+
+      if (step_taken) begin
+        step_ok <= 1'b1;
+        step_grp <= mon_group;
+      end else if (trk_done) begin
+        step_ok <= 1'b0;
+      end
 
       if (trk_take) begin
         trk_grp_q <= trk_group;

@@ -15,6 +15,7 @@ module update_engine_tb;
   localparam int OP_CHAIN_OVERRUN = 6;
   localparam int OP_DATA_ABANDON_END = 7;
   localparam int OP_CHAIN_ABANDON_END = 8;
+  localparam int OP_DATA_REFUSED = 9;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -32,6 +33,7 @@ module update_engine_tb;
   logic          mon_done = 1'b0;
   logic [3:0]    mon_group = 4'd0;
   logic          mon_reseed = 1'b0;
+  logic          step_taken = 1'b0;
   logic [10:0]   active_bank = '0;
   logic          dmrs_start = 1'b0;
   logic          dmrs_done = 1'b0;
@@ -111,6 +113,7 @@ module update_engine_tb;
     .mon_done         (mon_done),
     .mon_group        (mon_group),
     .mon_reseed       (mon_reseed),
+    .step_taken       (step_taken),
     .active_bank      (active_bank),
     .dmrs_start       (dmrs_start),
     .dmrs_done        (dmrs_done),
@@ -435,8 +438,14 @@ module update_engine_tb;
     first_upd = upd_count;
     decision_cycle = cycle;
     trk_decision = 1'b1;
+    // the monitor takes the step of the group's last tracked subcarrier before the tracker ends
+    if (code != OP_DATA_REFUSED) begin
+      step_taken = 1'b1;
+      mon_group = 4'(group);
+    end
     tick();
     trk_decision = 1'b0;
+    step_taken = 1'b0;
     for (int c = 1; c <= 60; c++) begin
       if (c == delay_trk) begin
         trk_done = 1'b1;
@@ -464,6 +473,16 @@ module update_engine_tb;
       mon_group = 4'($urandom_range(10));
     end
     start_cycle = (delay_trk > delay_mon) ? decision_cycle + delay_trk : decision_cycle + delay_mon;
+    if (code == OP_DATA_REFUSED) begin
+      // no rebuild may start or end, and no group may be held
+      while (cycle < start_cycle + 400) begin
+        tick();
+        if (upd_start) begin
+          fail($sformatf("op %0d: refused step of group %0d started a rebuild", index, group));
+        end
+      end
+      return;
+    end
     if (code == OP_DATA_ABANDON) begin
       // cut the rebuild short while it only reads
       while (cycle < start_cycle + param) begin
@@ -753,7 +772,7 @@ module update_engine_tb;
       first_upd = upd_count;
       first_overrun = overrun_count;
       case (code)
-        OP_DATA, OP_DATA_ABANDON, OP_DATA_OVERRUN, OP_DATA_ABANDON_END: run_data(i, op, code);
+        OP_DATA, OP_DATA_ABANDON, OP_DATA_OVERRUN, OP_DATA_ABANDON_END, OP_DATA_REFUSED: run_data(i, op, code);
         OP_CHAIN, OP_CHAIN_ABANDON, OP_CHAIN_OVERRUN, OP_CHAIN_ABANDON_END: run_chain(i, op, code);
         default: fail($sformatf("op %0d: unknown code %0d", i, code));
       endcase

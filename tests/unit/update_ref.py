@@ -17,6 +17,7 @@ OP_DATA_OVERRUN = 5
 OP_CHAIN_OVERRUN = 6
 OP_DATA_ABANDON_END = 7
 OP_CHAIN_ABANDON_END = 8
+OP_DATA_REFUSED = 9
 OP_BITS = 1280
 PAIRS = [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)]
 
@@ -378,16 +379,21 @@ def make_run(seed, count):
     }
 
     kinds = [OP_CHAIN, OP_DATA, OP_DATA, OP_DATA_OVERRUN, OP_DATA_ABANDON, OP_DATA_ABANDON_END, OP_DATA,
-             OP_CHAIN_ABANDON_END, OP_DATA]
+             OP_CHAIN_ABANDON_END, OP_DATA_REFUSED, OP_DATA]
     kinds += [rng.choice([OP_DATA] * 8 + [OP_DATA_ABANDON, OP_DATA_OVERRUN, OP_CHAIN_ABANDON,
-                          OP_CHAIN_OVERRUN, OP_CHAIN]) for _ in range(max(0, count - len(kinds)))]
+                          OP_CHAIN_OVERRUN, OP_CHAIN, OP_DATA_REFUSED]) for _ in range(max(0, count - len(kinds)))]
     kinds = kinds[:count]
     ops = []
     for code in kinds:
         active = rng.getrandbits(GROUPS)
         noise = rng.choice([0, 1, 256, 256, 1000, 65535, rng.randint(0, 65535)])
         op = {'code': code, 'active': active, 'noise': noise, 'upd': [], 'overrun': 0}
-        if code in (OP_DATA, OP_DATA_ABANDON, OP_DATA_OVERRUN, OP_DATA_ABANDON_END):
+        if code == OP_DATA_REFUSED:
+            # a tracker done whose last step the monitor did not take: dropped with an overrun, no write
+            op.update(group=rng.randrange(GROUPS), snapshot=random_snapshot(rng, memory.rows(0), random_set(rng),
+                                                                             'normal'),
+                      delay_trk=rng.randint(2, 12), delay_mon=0, overrun=1)
+        elif code in (OP_DATA, OP_DATA_ABANDON, OP_DATA_OVERRUN, OP_DATA_ABANDON_END):
             group = rng.randrange(GROUPS)
             bank = 1 - ((active >> group) & 1)
             rows = memory.rows(group)
