@@ -167,7 +167,8 @@ Broken input
    * - A data symbol that starts while the rebuilds after a DMRS block still run
      - STATUS.DMRS_GAP is set. A group whose rebuild has not ended by its first subcarrier keeps its
        previous filter, or outputs zeros if it was never seeded. Data rebuilds are dropped until the chain
-       ends (STATUS.OVERRUN).
+       ends (STATUS.OVERRUN): a group whose offset 63 comes before the end keeps its filter, and is
+       tracked and rebuilt in its next symbol.
 
 Each broken subcarrier sets STATUS.BROKEN and adds one to BROKEN_COUNT.
 

@@ -191,7 +191,10 @@ Beam monitor
 
 On every processed tracked subcarrier the monitor takes the magnitude of all 16 beams through the
 CORDIC and updates the group's averages: avg\ :sub:`b` += (min(|y\ :sub:`b`|, 4095) - avg\ :sub:`b`) >> 2
-(floor shift).
+(floor shift). It takes a tracked subcarrier only when it is idle: not while the reseed chain after a
+DMRS block runs (until the engine ends group 10's reseed), and not while it still works on an earlier
+step. A refused subcarrier leaves the averages and the index sets as they are; the tracker still
+corrects the channel.
 
 After offset 63 it writes the inactive bank's index set. It starts from the active set A. The candidates
 are the beams outside A that neighbour a member of A (index plus or minus one within 0 to 15, so beams 0
@@ -209,6 +212,13 @@ Update engine
 
 A data rebuild of group *g* starts when both the tracker and the monitor have finished the group's offset
 63. The engine latches the target bank tb (the inactive bank) and its index set S.
+
+The monitor alone decides whether offset 63 falls inside the reseed chain: it reports the step it takes,
+and the engine takes the tracker's end of offset 63 only for that group. A tracker end without it, because
+the monitor refused the step inside the chain or because a rebuild still runs, drops the rebuild and sets
+STATUS.OVERRUN. The group is then not held, and the tracker, the monitor and the engine take it again at
+its next symbol. A rebuild that the engine takes always starts, as soon as the monitor's step ends, so a
+group is held only by a rebuild that starts.
 
 Phase
    The detected phase of layer *l* is phi\ :sub:`l` = angle(c\ :sub:`l`), detected symbol against decision.
@@ -276,8 +286,10 @@ In the RTL the tracker signals the end of its write-back 26 cycles after slicing
 rebuild with two lanes ends at most 347 cycles after that decision in the update engine's unit bench, with
 grants withheld at random. The bench
 prints the largest figure of every run as ``FIGURE update_latency_cycles``. With one lane the same schedule
-takes about 463 cycles, so one lane is not used. A reseed takes about 140 cycles a group in the monitor,
-and the whole chain after a DMRS block ends 3,183 to 3,300 cycles after the block's last beat.
+takes about 463 cycles, so one lane is not used. A reseed takes about 140 cycles a group in the monitor.
+In the top-level bench runs of `function-04` without data inside the chain, group *g*'s reseed ends
+143 + 280 (*g* + 1) cycles after the block's last beat and the whole chain 3,223 cycles after it. Data
+inside the chain can only delay it, since the tracker comes first at the channel memory.
 
 CORDIC
 ------

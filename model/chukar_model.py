@@ -591,7 +591,9 @@ class Core:
         assert self.lane_group == group
         return detect(self.lane_weights, select_taps(samples, self.lane_set))
 
-    def track_subcarrier(self, group, offset, detected, samples):
+    # monitor False: the monitor refuses the step inside the reseed chain, so only the tracker acts,
+    # and the rebuild after offset 63 is dropped
+    def track_subcarrier(self, group, offset, detected, samples, monitor=True):
         info = {"swap": False, "rebuild": False}
         key = (self.symbol, group)
         if self.snapshot_key != key:
@@ -604,6 +606,8 @@ class Core:
         self.chan[group], symbols, increment = track(detected, samples, self.chan[group], gains)
         self.acc = accumulate_phase(self.acc, increment)
         info["gains"] = gains
+        if not monitor:
+            return info
         self.avg[group] = monitor_update(self.avg[group], samples)
         if offset != TRACKED_OFFSETS[-1]:
             return info
@@ -703,6 +707,15 @@ REBUILD_SEEN_MAX = 407
 EVENT_WINDOW = 40
 RESEED_MIN_PER_GROUP = 64
 CHAIN_MIN = GROUPS * RESEED_MIN_PER_GROUP
+# Bounds that make a data symbol inside the reseed chain decidable, counted from the block's last beat.
+# In the RTL with two lanes, group g's reseed ends 143 + 280 (g + 1) cycles after it and the chain
+# 3,223 cycles after it when no data comes; a data symbol only delays the chain, since the tracker
+# comes first at the channel memory. Group g is therefore surely reseeded from RESEED_SURE_BASE +
+# RESEED_SURE_PER_GROUP (g + 1) on, and the monitor surely refuses a tracked subcarrier that starts
+# before CHAIN_END_SURE.
+RESEED_SURE_BASE = 300
+RESEED_SURE_PER_GROUP = 320
+CHAIN_END_SURE = 3200
 
 OP_READ = 0
 OP_WRITE = 1
@@ -892,7 +905,7 @@ class Stream:
         self.mode = "after_dmrs"
         entries = {g: self.core.reseed_group(g) for g in range(GROUPS)}
         self.chain = {"end": cycle, "low": cycle + CHAIN_MIN, "high": cycle + DMRS_GAP_CYCLES,
-                      "entries": entries}
+                      "entries": entries, "sure": set()}
         self._seeded_trace(cycle, cycle + EVENT_WINDOW, busy=1)
         self.stats["reseeds"] += 1
 
@@ -939,7 +952,11 @@ class Stream:
         # A reseed that may or may not have ended by cycle 2 leaves the group unknown until the next block.
         if self.chain is not None and group in self.chain["entries"]:
             when = cycle + 2
-            if when >= self.chain["end"] + RESEED_MIN_PER_GROUP * (group + 1):
+            if when >= self.chain["end"] + RESEED_SURE_BASE + RESEED_SURE_PER_GROUP * (group + 1):
+                self.core.commit_reseed(self.chain["entries"].pop(group))
+                self.known[group] = True
+                self.chain["sure"].add(group)
+            elif when >= self.chain["end"] + RESEED_MIN_PER_GROUP * (group + 1):
                 self.core.commit_reseed(self.chain["entries"].pop(group))
                 self.known[group] = False
         # A rebuild that may or may not have ended by cycle 2 does the same.
@@ -988,7 +1005,19 @@ class Stream:
     def _track(self, group, offset, detected, samples):
         start = self.sc_start
         if self.chain is not None:
-            self.known[group] = False
+            # Inside the chain the monitor refuses the step, the tracker still corrects the channel, and
+            # the engine drops the rebuild after offset 63 with STATUS.OVERRUN. Near the chain's end
+            # either may happen, and the group is unknown until the next block.
+            if (not self.known[group] or group not in self.chain["sure"]
+                    or start >= self.chain["end"] + CHAIN_END_SURE):
+                self.known[group] = False
+                return
+            self.last_tracked = start
+            self.core.track_subcarrier(group, offset, detected, samples, monitor=False)
+            if offset == TRACKED_OFFSETS[-1]:
+                value, known = self.traces["STATUS"].current()
+                bit = 1 << STATUS_BITS["overrun"]
+                self.traces["STATUS"].change(start + 22, start + UPDATE_WINDOW, value | bit, known | bit)
             return
         self.last_tracked = start
         info = self.core.track_subcarrier(group, offset, detected, samples)

@@ -22,6 +22,9 @@ TAIL = 400
 APB_SPACING = 160
 NOISE_SIGMA = 10.0
 ESTIMATE_SIGMA = 3.0
+# idle cycles after a DMRS block in the chain-end sweep of the dmrs_close run, and after its symbols
+CHAIN_END_GAPS = tuple(range(1500, 1564, 8))
+SETTLE_IDLE = 1000
 
 
 # channel of one group: per layer a main path and a weak second path in beam space
@@ -285,6 +288,22 @@ def run_dmrs_close(sc):
     sc.reads(["STATUS", "SEEDED"], sc.cycle - 100)
     sc.data_symbol(count=2 * cm.GROUP_SIZE)
     sc.idle(TAIL)
+    sc.idle(2 * APB_SPACING)
+
+    # Full symbols from inside the reseed chain, the start swept over the chain's end in steps of 8, so
+    # that in some of them a group's offset 63 comes just before the end. Its rebuild is dropped with an
+    # overrun, and the group is tracked and rebuilt in the next symbol, whose filter the third carries.
+    # STATUS is cleared in the quiet cycles before each block and read after the three symbols.
+    for gap in CHAIN_END_GAPS:
+        sc.write("STATUS", 0x1F, sc.cycle - 200)
+        sc.dmrs()
+        sc.idle(gap)
+        for n in range(3):
+            for group in sc.groups:
+                group.phase += sc.rng.uniform(-2.0, 2.0, cm.LAYERS) * np.pi / 180
+            sc.data_symbol()
+        sc.idle(SETTLE_IDLE)
+        sc.read("STATUS", sc.cycle - 500)
     sc.idle(2 * APB_SPACING)
 
 
