@@ -23,7 +23,10 @@ APB_SPACING = 160
 NOISE_SIGMA = 10.0
 ESTIMATE_SIGMA = 3.0
 # idle cycles after a DMRS block in the chain-end sweep of the dmrs_close run, and after its symbols
-CHAIN_END_GAPS = tuple(range(1500, 1564, 8))
+# (the monitor surely refuses group 2's offset 63 up to 1,540), and the subcarriers of the third symbol,
+# which ends after group 2
+CHAIN_END_GAPS = tuple(range(1508, 1548, 8))
+CHAIN_END_LAST = 3 * cm.GROUP_SIZE
 SETTLE_IDLE = 1000
 
 
@@ -291,17 +294,17 @@ def run_dmrs_close(sc):
     sc.idle(2 * APB_SPACING)
 
     # Full symbols from inside the reseed chain, the start swept over the chain's end in steps of 8, so
-    # that in some of them a group's offset 63 comes just before the end. Its rebuild is dropped with an
+    # that in some of them group 2's offset 63 comes just before the end. Its rebuild is dropped with an
     # overrun, and the group is tracked and rebuilt in the next symbol, whose filter the third carries.
     # STATUS is cleared in the quiet cycles before each block and read after the three symbols.
     for gap in CHAIN_END_GAPS:
         sc.write("STATUS", 0x1F, sc.cycle - 200)
         sc.dmrs()
         sc.idle(gap)
-        for n in range(3):
+        for count in (cm.SUBCARRIERS, cm.SUBCARRIERS, CHAIN_END_LAST):
             for group in sc.groups:
                 group.phase += sc.rng.uniform(-2.0, 2.0, cm.LAYERS) * np.pi / 180
-            sc.data_symbol()
+            sc.data_symbol(count=count)
         sc.idle(SETTLE_IDLE)
         sc.read("STATUS", sc.cycle - 500)
     sc.idle(2 * APB_SPACING)
