@@ -417,3 +417,17 @@ gates, OCV and uncertainty. WNS and TNS are setup figures of the ``func`` mode o
      - 0 (router); sign-off's DRC passes
      - 26,603
      - ``full-08.rst``
+   * - function-04
+     - f270d43
+     - RTL (function checks): the repair of a group's offset 63 at the reseed chain's end, its tests
+       (bench run ``dmrs_close``'s chain-end sweep, the engine's unit bench) failing on the RTL before the
+       repair and passing on the repaired one; design, bench, coverage and mutants pass (27 of 30 and 18
+       of 20 caught)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``function-04.rst``

@@ -34,11 +34,11 @@ stage, never from a clean checkout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Detection latency, every subcarrier of every run | 24 cycles, constant | 24, spread 0 | `function-03`, RTL, 3dbeecd |
-| Subcarrier interval, sustained | 8 cycles | 8 | `function-03`, run `workload`, 3dbeecd |
-| Group update after its last tracked decision | at most 384 cycles | 318, also after 80 one-subcarrier and 320 one-beat symbols | `function-03`, RTL, 3dbeecd |
-| Mutants caught, all and control | 85% and 70% | 90% and 85% | `function-03`, 3dbeecd |
-| Bench coverage, lines and branches | 90% | 98.6% and 97.2% | `function-03`, 3dbeecd |
+| Detection latency, every subcarrier of every run | 24 cycles, constant | 24, spread 0 | `function-04`, RTL, f270d43 |
+| Subcarrier interval, sustained | 8 cycles | 8 | `function-04`, run `workload`, f270d43 |
+| Group update after its last tracked decision | at most 384 cycles | 318, also after 80 one-subcarrier and 320 one-beat symbols | `function-04`, RTL, f270d43 |
+| Mutants caught, all and control | 85% and 70% | 90% and 90% | `function-04`, f270d43 |
+| Bench coverage, lines and branches | 90% | 98.7% and 97.2% | `function-04`, f270d43 |
 | Instances | about 150,000 (corrected at RTL freeze) | 158,926 after synthesis, 202,880 routed after the second ECO pass (taps and fill left out) | `full-08`, sign-off 668fbaf |
 | Die area | 56,900 to 57,500 um2 | 57,481 um2, fixed | `place-05` |
 | Utilization at the floorplan | 52% | 52.1% (56.3% after placement) | `place-05` |
