@@ -33,10 +33,11 @@ fourstate:
 	bash tests/fourstate/run.sh
 
 # the guide connectivity test of the ECO's trunk-layer step, on made-up guides, and the violator report
-# parser of the ECO's slew step, on made-up reports
+# parser and pin lookup of the ECO's slew step, on made-up reports and a small netlist
 test-flow:
 	openroad -no_init -exit tests/flow/trunk_guides_test.tcl
 	openroad -no_init -exit tests/flow/slew_parse_test.tcl
+	openroad -no_init -exit tests/flow/slew_pin_test.tcl
 
 # the project's test command
 test: lint test-model test-flow fourstate bench

@@ -54,9 +54,22 @@ proc eco_slew_parse {text count limit_ps} {
   return $pins
 }
 
-# The timer's pin for a pin name as the timer reports it (bus brackets escaped for the pattern)
+# The timer's pin for a pin name as the timer reports it, or an empty list. The brackets in an instance
+# name (u_tracker.g_ring[1].row[46]$_DFF_P_/QN) are escaped for the pattern; those of a macro's bus pin
+# (u_inv_ram.u_macro/wd_in[100]) index the bus, so there only the instance part is escaped. Run full-09
+# stopped in its second ECO pass on such a memory input pin.
 proc eco_slew_pin {name} {
-  return [get_pins [string map {"[" "\\[" "]" "\\]"} $name]]
+  set pin [get_pins -quiet [string map {"[" "\\[" "]" "\\]"} $name]]
+  if {[llength $pin] == 1} {
+    return $pin
+  }
+  set slash [string last "/" $name]
+  if {$slash <= 0} {
+    return $pin
+  }
+  set inst [string range $name 0 [expr {$slash - 1}]]
+  set term [string range $name [expr {$slash + 1}] end]
+  return [get_pins -quiet "[string map {"[" "\\[" "]" "\\]"} $inst]/$term"]
 }
 
 proc eco_slew_ps {pin} {
