@@ -431,3 +431,19 @@ gates, OCV and uncertainty. WNS and TNS are setup figures of the ``func`` mode o
      -
      -
      - ``function-04.rst``
+   * - full-09
+     - 62b24a2 from a clean checkout; second ECO pass at 85b57a2 on its first ECO's database
+     - ``make eco`` with the RTL of ``function-04``: synthesis to the flow's route (1 h 35 min without a
+       clock tree stage that stopped on signal 11 in ``write_db`` and ran again; no overflow), first ECO
+       (4 clock split passes, 79 copies, 1,272 slew buffers, 136 setup buffers, 2,428 hold buffers), its
+       route (0 violations after iteration 4, about 58 min), threshold-voltage step and finder (setup
+       +5.5 ps, hold -5.9 ps, 156 pins over 66 ps); second pass (stopped once on a memory bus pin,
+       mended in 85b57a2) through its repairs (1,852 cells changed, 1,131 hold buffers); its route stopped unfinished; views and sign-off not run
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``full-09.rst``

@@ -8,27 +8,36 @@ flat on ASAP7 at 800 MHz at the end-of-life grade, with eight SRAM macros.
 
 ![Routed layout of full-08 after its second ECO pass: the four 64x256 memories on the north edge face east into channels of their own, and the weight memories on the south edge face west into their lanes' bays (make place-image IMAGE_STAGE=6_final on the ECO database)](doc/layout.png)
 
-**Status: not signed off; release 1.0 not made.** The last layout, `full-08`, lays out the RTL of
-`runs/function-03.rst`: `make signoff` from a clean checkout of commit 011fc91 to the flow's routed
-database, the first ECO from it at 6db964b with the threshold-voltage swaps of its routed result
-(8a6b21e), and then the second ECO pass that `make eco` now runs (`flow/eco_fix.tcl`, at c38d492), with
-its route, its threshold-voltage step, the views (668fbaf), the sign-off command and the project's
-scripts (`runs/full-08.rst`). So it is not one uninterrupted `make signoff` of one commit. Its sign-off
-at 668fbaf ended in **SIGNOFF FAIL**, on one item: the pending row of the setup miss that the second
-pass mended still stood (now removed). Every setup and hold item passes at SS, TT and FF in both modes
-(setup +0.4 ps, hold +5.7 ps). One pin exceeds the 70 ps slew limit at SS, `_226103_/A2` at 71.4 ps,
-listed in `signoff/pending` (before the second pass 19 pins were over, worst 83.7 ps). With the row
-removed, `signoff run --only slack,electrical` at c34a7b7 on the same database gave slack 36 of 36 and
-electrical open on its row (SIGNOFF PARTIAL, as any `--only` run); the whole run was not made again. The static drop is within the block's 1% share of the 3% limit: 0.78% on VDD
-and 0.69% on VSS (estimates with the typical-only SRAM views). LVS, DRC, routing, grid, macros,
-equivalence, the bench, coverage, mutants, all gate-level runs (each with a detection latency of 24
-cycles) and `rebuilt` pass. The project's own clock net slew check still misses after three attempts:
-17 clock net pins over 45 ps at SS, worst 62.5 ps, all on the top nets below the clock port; sign-off's
-electrical check cannot bind the SDC's clock-path limit in OpenSTA (a `tool:` row). The project's other
+**Status: not signed off; release 1.0 not made.** The RTL is that of `runs/function-04.rst`, which mends
+a group's offset 63 at the reseed chain's end (bench run `dmrs_close` and the engine's unit bench hold
+it). Its layout, `full-09` (`runs/full-09.rst`), ran from a clean checkout of commit 62b24a2 through the
+flow and the first ECO, whose result needs the second ECO pass (156 pins over 66 ps of slew after
+its threshold-voltage step); that pass's route had not ended when the run was stopped. The sign-off
+command has not run on `full-09`, so no figure of it is signed off, the gate-level runs of the new test
+have not run on its netlists, and `views/` still holds `full-08`'s views.
+
+The layout figures in the table below are still those of `full-08`, which laid out the RTL of
+`function-03` (without the chain-end repair) in the same flow: `make signoff` from a clean checkout of
+commit 011fc91 to the flow's routed database, the first ECO from it at 6db964b with the threshold-voltage
+swaps of its routed result (8a6b21e), and then the second ECO pass that `make eco` now runs
+(`flow/eco_fix.tcl`, at c38d492), with its route, its threshold-voltage step, the views (668fbaf), the
+sign-off command and the project's scripts (`runs/full-08.rst`). So it is not one uninterrupted `make
+signoff` of one commit. Its sign-off at 668fbaf ended in **SIGNOFF FAIL**, on one item: the pending row
+of the setup miss that the second pass mended still stood (since removed). Every setup and hold item
+passes at SS, TT and FF in both modes (setup +0.4 ps, hold +5.7 ps). One pin exceeds the 70 ps slew
+limit at SS, `_226103_/A2` at 71.4 ps, listed in `signoff/pending`. With the row removed, `signoff run
+--only slack,electrical` at c34a7b7 on the same database gave slack 36 of 36 and electrical open on its
+row (SIGNOFF PARTIAL, as any `--only` run). The static drop is within the block's 1% share of the 3%
+limit: 0.78% on VDD and 0.69% on VSS (estimates with the typical-only SRAM views). LVS, DRC, routing,
+grid, macros, equivalence, the bench, coverage, mutants, all gate-level runs (each with a detection
+latency of 24 cycles) and `rebuilt` pass. The project's own clock net slew check still misses after
+three attempts: 17 clock net pins over 45 ps at SS, worst 62.5 ps, all on the top nets below the clock
+port; sign-off's electrical check cannot bind the SDC's clock-path limit in OpenSTA (a `tool:` row,
+tried again with the installed OpenSTA 3.1.0 in this run's session: unchanged). The project's other
 scripts pass (`make report-physical` 10 of 11: trunk-layer share 92.3%, insertion delay 343.2 ps, skew
-70.0 ps, hold buffers 2.2%, SLVT 10.1%, utilization 61.3%; `make scan-shift`: 12 of 12 chains). `full-07` reached SIGNOFF OPEN
-with the drop goal open; `full-05` reached SIGNOFF PASS on the frozen RTL on a database built stage by
-stage, never from a clean checkout.
+70.0 ps, hold buffers 2.2%, SLVT 10.1%, utilization 61.3%; `make scan-shift`: 12 of 12 chains). `full-07`
+reached SIGNOFF OPEN with the drop goal open; `full-05` reached SIGNOFF PASS on the frozen RTL on a
+database built stage by stage, never from a clean checkout.
 
 ## Targets and results
 
@@ -77,7 +86,7 @@ The test command is
     make test
 
 which runs the port and driver lint, the model tests, the guide connectivity test of the ECO's trunk-layer
-step and the violator report parser of its slew step (`make test-flow`), the four-state reset check in
+step and the violator report parser and pin lookup of its slew step (`make test-flow`), the four-state reset check in
 Icarus and every run of the top-level bench on the RTL. Other targets:
 
 | Target | What it does |
@@ -106,10 +115,12 @@ Results go under `build/`, which you can link to a scratch disk. `make route` an
 router with 14 threads (`ROUTE_THREADS`) and the jemalloc allocator, which gives memory back between
 the router's batches, and add swap on the scratch disk where memory and swap together fall short of
 64 GB (`scripts/route_setup.sh`, which installs the allocator if it is missing). Run the router alone on
-the machine: it peaks at 48 GB. In `full-08` the ECO's routes took 40 and 43 min and `make signoff` reached the
-flow's final report in 1 h 11 min (the views of `full-07` came after 2 h 7 min), with the flow's route stopped after its first iteration
-(`DETAILED_ROUTE_END_ITERATION`); the sign-off command then takes about an hour and the project's scripts
-about 15 minutes.
+the machine: it peaks at 48 GB (48.9 GB in `full-09`'s flow route). In `full-08` the ECO's routes took
+40 and 43 min and `make signoff` reached the flow's final report in 1 h 11 min; in `full-09` the flow
+took 1 h 35 min (global route stage 30 min, route 25 min) and the first ECO's route about 58 min, with
+the flow's route stopped after its first iteration (`DETAILED_ROUTE_END_ITERATION`); the sign-off
+command then takes about an hour and the project's scripts about 15 minutes. A whole `make signoff`
+with its one ECO pass therefore takes about 5 h 30 min.
 
 Kept from earlier layouts, outside the build and CI: `runs/full-07-hold.swaps`, the one hold swap of
 `full-07`'s routed database, which `make eco-vt` applied as `flow/eco_hold.swaps` at commit 985b4d2, and
