@@ -90,7 +90,7 @@ that commit on the same first ECO database:
   nets to route again.
 
 Its detailed route from the guides began at 11:50 (peak 41 GB by iteration 1) and had not ended when
-the run was stopped: iteration 0 left 30,326 violations (the first ECO's route: about 45,900 at 10% of iteration 0, none after iteration 4), and iteration 1 was running at 12:27. The pass's threshold-voltage step, the finder, the final report and
+the run was stopped: iteration 0 left 30,326 violations (the first ECO's route: 30,011, then 5,070, 3,607, 91 and none after iteration 4), and iteration 1 was running at 12:27. The pass's threshold-voltage step, the finder, the final report and
 GDS, the views, the sign-off command and the project's scripts did not run on ``full-09``. The committed
 views are still ``full-08``'s.
 
