@@ -89,10 +89,14 @@ that commit on the same first ECO database:
   nets on their estimate); after the repairs +3.6 and +10.0 ps. 1,852 cells new, resized or moved, 3,568
   nets to route again.
 
-Its detailed route from the guides began at 11:50 (peak 41 GB by iteration 1) and had not ended when
-the run was stopped: iteration 0 left 30,326 violations (the first ECO's route: 30,011, then 5,070, 3,607, 91 and none after iteration 4), and iteration 1 was running at 12:27. The pass's threshold-voltage step, the finder, the final report and
-GDS, the views, the sign-off command and the project's scripts did not run on ``full-09``. The committed
-views are still ``full-08``'s.
+Its detailed route from the guides began at 11:50 and ended at 12:48 with 0 violations after iteration
+5 (30,326, 5,343, 3,655, 115 and 8 violations after iterations 0 to 4; peak 41 GB by iteration 1). Its
+threshold-voltage step, in its own extraction of the routed wires: setup -32.8 ps to +5.1 ps with 102
+cells to SLVT, hold +1.3 ps, and one driver to SLVT for slew (``_189743_/A1`` at 67.5 ps), after which
+no pin was over 66 ps. These are the best figures of any ECO's own extraction so far; the sign-off
+command is the judge, and it has not run. The finder, the final report and GDS were running when the run
+was stopped; the views, the sign-off command and the project's scripts did not run on ``full-09``. The
+committed views are still ``full-08``'s.
 
 What the run shows
 ------------------
@@ -112,8 +116,8 @@ What the run shows
 Open
 ----
 
-- The end of the pass's route, its threshold-voltage step and finder, and whether any data pin stays
-  over 70 ps at SS.
+- The pass's finder, final report and GDS, and sign-off's own slew figures at SS (the pass's own
+  extraction leaves no pin over 66 ps).
 - The views of ``full-09``, the sign-off command and the project's scripts on it, and the gate-level runs
   of the new ``dmrs_close`` on its netlists.
 - The clock tree stage's crash in ``write_db`` (signal 11), which did not come back on the second attempt.
