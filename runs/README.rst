@@ -438,7 +438,7 @@ gates, OCV and uncertainty. WNS and TNS are setup figures of the ``func`` mode o
        (4 clock split passes, 79 copies, 1,272 slew buffers, 136 setup buffers, 2,428 hold buffers), its
        route (0 violations after iteration 4, about 58 min), threshold-voltage step and finder (setup
        +5.5 ps, hold -5.9 ps, 156 pins over 66 ps); second pass (stopped once on a memory bus pin,
-       mended in 85b57a2) (1,852 cells changed, 1,131 hold buffers), its route (0 violations after iteration 5) and threshold-voltage step (own extraction: setup +5.1 ps, hold +1.3 ps, no pin over 66 ps); stopped in its finder; views and sign-off not run
+       mended in 85b57a2) (1,852 cells changed, 1,131 hold buffers), its route (0 violations after iteration 5) and threshold-voltage step (own extraction: setup +5.1 ps, hold +1.3 ps, no pin over 66 ps); finder (6 swaps, hold +2.4 ps); sign-off not run
      - 
      - 
      - 
