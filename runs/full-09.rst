@@ -95,8 +95,9 @@ threshold-voltage step, in its own extraction of the routed wires: setup -32.8 p
 cells to SLVT, hold +1.3 ps, and one driver to SLVT for slew (``_189743_/A1`` at 67.5 ps), after which
 no pin was over 66 ps. These are the best figures of any ECO's own extraction so far; the sign-off
 command is the judge, and it has not run. The finder then proposed 6 swaps (setup +5.1 ps, hold +2.4 ps
-after them, in its own extraction), and the final report and GDS followed. The sign-off command and the
-project's scripts did not run on ``full-09``.
+after them, in its own extraction), and the final report and GDS followed. ``make -j3 views`` built the
+views from that database, committed as c9f7842. The sign-off command and the project's scripts did not
+run on ``full-09``.
 
 What the run shows
 ------------------
@@ -118,6 +119,6 @@ Open
 
 - Sign-off's own figures on the pass's database, at every corner in both modes (the pass's own
   extraction: setup +5.1 ps, hold +2.4 ps, no pin over 66 ps).
-- The views of ``full-09``, the sign-off command and the project's scripts on it, and the gate-level runs
-  of the new ``dmrs_close`` on its netlists.
+- The sign-off command and the project's scripts on ``full-09``, and the gate-level runs of the new
+  ``dmrs_close`` on its netlists.
 - The clock tree stage's crash in ``write_db`` (signal 11), which did not come back on the second attempt.

@@ -16,7 +16,8 @@ its threshold-voltage step). That pass routed with no violation, and its thresho
 setup +5.1 ps, hold +1.3 ps and no pin over 66 ps in its own extraction, and hold +2.4 ps after the
 finder's 6 swaps. The sign-off
 command has not run on `full-09`, so no figure of it is signed off, the gate-level runs of the new test
-have not run on its netlists, and `views/` still holds `full-08`'s views.
+have not run on its netlists. `views/` holds `full-09`'s views (`make views` on the pass's database,
+c9f7842).
 
 The layout figures in the table below are still those of `full-08`, which laid out the RTL of
 `function-03` (without the chain-end repair) in the same flow: `make signoff` from a clean checkout of
