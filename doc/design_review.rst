@@ -57,7 +57,8 @@ First review
      - medium
      - A group becomes seeded at the switch that installs its first rebuild after the block. The block
        clears every pending bit and abandons any update in flight. The engine latches its target bank.
-     - Bench run ``dmrs_close``
+     - Bench runs ``dmrs_close`` and ``cut`` (a block cut inside the reseed chain of the block before,
+       at three points of the chain)
    * - R7
      - A gap inside a subcarrier, or a DMRS block starting inside it, made the lanes emit a wrong vector
        with no flag.
@@ -137,7 +138,7 @@ Second review
      - medium
      - Rebuilds are queued only after 352 gap-free beats. An interrupted block clears every seeded bit,
        and DMRS beats are ignored until the next ``beam_first``.
-     - Model test ``test_interrupted_dmrs_unseeds_every_group``, bench run ``dmrs_close``
+     - Model test ``test_interrupted_dmrs_unseeds_every_group``, bench runs ``dmrs_close`` and ``cut``
 
 Revision at RTL freeze
 ----------------------

@@ -28,6 +28,14 @@ ESTIMATE_SIGMA = 3.0
 CHAIN_END_GAPS = tuple(range(1508, 1548, 8))
 CHAIN_END_LAST = 3 * cm.GROUP_SIZE
 SETTLE_IDLE = 1000
+# idle cycles between a complete DMRS block and the block that cuts its reseed chain in the cut run,
+# inside the reseeds of groups 1, 4 and 7 (group g's reseed ends 143 + 280 (g + 1) cycles after the
+# block's last beat), the beats of the cut block, the cycle of the SEEDED read after the cut block's
+# first beat, and the quiet cycles before each pair of blocks
+CHAIN_CUT_GAPS = (610, 1460, 2335)
+CHAIN_CUT_BEATS = 40
+CHAIN_CUT_READ = 500
+CHAIN_CUT_SETTLE = 600
 
 
 # channel of one group: per layer a main path and a weak second path in beam space
@@ -411,6 +419,20 @@ def run_cut(sc):
     sc.data_symbol(count=3)
     sc.dmrs(stop=59)
     sc.data_symbol(count=3)
+
+    # Cut a block inside the reseed chain of the complete block before it, at points spread over the
+    # chain. The cut block's first beat abandons the chain, so no group is reseeded: SEEDED shows neither
+    # a seeded group nor a busy chain while the chain would still run, and a full symbol after the
+    # chain's whole length sends zeros in every group.
+    for gap in CHAIN_CUT_GAPS:
+        sc.idle(CHAIN_CUT_SETTLE)
+        sc.dmrs()
+        sc.idle(gap)
+        start = sc.cycle
+        sc.dmrs(stop=CHAIN_CUT_BEATS)
+        sc.idle(cm.DMRS_GAP_CYCLES)
+        sc.read("SEEDED", start + CHAIN_CUT_READ)
+        sc.data_symbol()
     sc.idle(TAIL)
     sc.reads(["STATUS", "BROKEN_COUNT", "SEEDED"], sc.cycle - 300)
     sc.idle(3 * APB_SPACING)
