@@ -447,3 +447,16 @@ gates, OCV and uncertainty. WNS and TNS are setup figures of the ``func`` mode o
      - 
      - 
      - ``full-09.rst``
+   * - function-05
+     - e2fd6d8
+     - RTL (function checks): bench run ``cut`` gains three blocks cut inside the reseed chain of the
+       block before; the monitor without its hold on a block's first beat fails it, the RTL passes;
+       design, bench, coverage and mutants pass (27 of 30 and 18 of 20 caught)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``function-05.rst``

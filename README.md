@@ -10,8 +10,10 @@ flat on ASAP7 at 800 MHz at the end-of-life grade, with eight SRAM macros.
 
 **Status: not signed off; release 1.0 not made.** The RTL is that of `runs/function-04.rst`, which mends
 a group's offset 63 at the reseed chain's end (bench run `dmrs_close` and the engine's unit bench hold
-it). Its layout, `full-09` (`runs/full-09.rst`), ran from a clean checkout of commit 62b24a2 through the
-flow and the first ECO, whose result needs the second ECO pass (156 pins over 66 ps of slew after
+it). Bench run `cut` now also cuts a DMRS block inside the reseed chain of the block before, at three
+points of the chain, which the monitor's hold on a block's first beat must abandon (`runs/function-05.rst`);
+these segments have run on the RTL only, not on any netlist. The RTL's layout, `full-09`
+(`runs/full-09.rst`), ran from a clean checkout of commit 62b24a2 through the flow and the first ECO, whose result needs the second ECO pass (156 pins over 66 ps of slew after
 its threshold-voltage step). That pass routed with no violation, and its threshold-voltage step gave
 setup +5.1 ps, hold +1.3 ps and no pin over 66 ps in its own extraction, and hold +2.4 ps after the
 finder's 6 swaps. The sign-off
@@ -46,11 +48,11 @@ database built stage by stage, never from a clean checkout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Detection latency, every subcarrier of every run | 24 cycles, constant | 24, spread 0 | `function-04`, RTL, f270d43 |
-| Subcarrier interval, sustained | 8 cycles | 8 | `function-04`, run `workload`, f270d43 |
-| Group update after its last tracked decision | at most 384 cycles | 318, also after 80 one-subcarrier and 320 one-beat symbols | `function-04`, RTL, f270d43 |
-| Mutants caught, all and control | 85% and 70% | 90% and 90% | `function-04`, f270d43 |
-| Bench coverage, lines and branches | 90% | 98.7% and 97.2% | `function-04`, f270d43 |
+| Detection latency, every subcarrier of every run | 24 cycles, constant | 24, spread 0 | `function-05`, RTL, e2fd6d8 |
+| Subcarrier interval, sustained | 8 cycles | 8 | `function-05`, run `workload`, e2fd6d8 |
+| Group update after its last tracked decision | at most 384 cycles | 318, also after 80 one-subcarrier and 320 one-beat symbols | `function-05`, RTL, e2fd6d8 |
+| Mutants caught, all and control | 85% and 70% | 90% and 90% | `function-05`, e2fd6d8 |
+| Bench coverage, lines and branches | 90% | 98.7% and 97.2% | `function-05`, e2fd6d8 |
 | Instances | about 150,000 (corrected at RTL freeze) | 158,926 after synthesis, 202,880 routed after the second ECO pass (taps and fill left out) | `full-08`, sign-off 668fbaf |
 | Die area | 56,900 to 57,500 um2 | 57,481 um2, fixed | `place-05` |
 | Utilization at the floorplan | 52% | 52.1% (56.3% after placement) | `place-05` |
