@@ -56,9 +56,8 @@ from 10,527 to 49,586 cycles.
      - ``cut`` FAILs, the other eleven runs pass. First errors: ``cycle 11773: apb.hex line 2: read of
        0x020 gave 0x00010000, expected 0x00000000`` (the chain busy), then ``cycle 17223: sym_data of
        the subcarrier with first beat in cycle 17199 is L0(-512,-500) ..., expected L0(0,0) ...``. Each
-       of the three segments, generated alone, fails on its own. In a first version the SEEDED read came
-       900 cycles after the cut, and the third segment then failed on the symbol alone, the chain having
-       ended; at 500 cycles it fails on both.
+       of the three segments, generated alone, fails on its own, on both the SEEDED read and the
+       symbol.
    * - The RTL of the repository
      - all twelve runs pass, 14.9 s in ``make test`` against the 40 s limit; ``make test`` passes
 
