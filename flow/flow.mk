@@ -20,10 +20,13 @@ synth floorplan place cts grt:
 
 # Detailed route and the stages after it run with the jemalloc allocator, with swap added on the scratch
 # disk where the machine has less than ROUTE_MEMORY_GB, and with ROUTE_THREADS threads. Run the router
-# alone on the machine.
+# alone on the machine. The stages up to global route run first with the C library's allocator (and the
+# same thread count): under jemalloc the clock tree stage stopped twice on signal 11 inside the
+# allocator, once in write_db and once in report_clock_skew, where the second hung in the signal handler.
 ROUTE_THREADS   ?= 14
 ROUTE_MEMORY_GB ?= 64
 route finish:
+	$(ORFS_MAKE) NUM_CORES=$(ROUTE_THREADS) grt
 	allocator=$$(ROUTE_MEMORY_GB=$(ROUTE_MEMORY_GB) ROUTE_SWAP_FILE=$(abspath $(FLOW_WORK_HOME))/../swap/route.swap \
 	  scripts/route_setup.sh) && \
 	LD_PRELOAD=$$allocator $(ORFS_MAKE) NUM_CORES=$(ROUTE_THREADS) $@
