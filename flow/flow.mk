@@ -12,7 +12,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/flow.m
             DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
 .PHONY: synth floorplan place cts grt route finish place-report check-floorplan place-image \
-        report-physical eco eco-route eco-vt eco-fix eco-hold-find
+        report-physical eco eco-run eco-route eco-vt eco-fix eco-hold-find
 
 # Run the flow up to a stage
 synth floorplan place cts grt:
@@ -57,10 +57,24 @@ ECO_RESULTS = $(FLOW_WORK_HOME)/results/asap7/chukar/eco
 # the 70 ps slew limit at SS, which no threshold-voltage swap can mend; the release run makes one such
 # pass (a second detailed route of the whole die, 45 min in full-08).
 ECO_FIX_PASSES ?= 1
-eco: finish flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_guides.tcl flow/scan_out_repeaters.tcl \
-     flow/clock_split.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_hold_find.tcl flow/eco_fix.tcl \
-     flow/eco_trunk_guides.tcl \
-     flow/eco_slew.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_guides.tcl flow/scan_out_repeaters.tcl \
+             flow/clock_split.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_hold_find.tcl flow/eco_fix.tcl \
+             flow/eco_trunk_guides.tcl flow/eco_slew.tcl
+# The whole ECO redoes only when the content of its inputs changes: the flow's routed database, its
+# scripts and ECO_FIX_PASSES. eco.inputs in the ECO results holds them as the last whole ECO ran; it is
+# written when that ECO has ended, and removed when one starts.
+ECO_STAMP = $(ECO_RESULTS)/eco.inputs
+eco: finish $(ECO_INPUTS)
+	@mkdir -p $(ECO_RESULTS)
+	@{ echo 'ECO_FIX_PASSES=$(ECO_FIX_PASSES)'; sha1sum $(FLOW_RESULTS)/6_final.odb $(ECO_INPUTS); } > $(ECO_STAMP).new
+	@if test -s $(ECO_RESULTS)/6_final.odb && cmp -s $(ECO_STAMP).new $(ECO_STAMP); then \
+	  rm $(ECO_STAMP).new; echo "eco: up to date, its inputs are those of $(ECO_STAMP)"; \
+	else \
+	  rm -f $(ECO_STAMP); $(MAKE) --no-print-directory eco-run && mv $(ECO_STAMP).new $(ECO_STAMP); \
+	fi
+
+# The whole ECO, whatever its inputs
+eco-run:
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc

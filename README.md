@@ -104,7 +104,7 @@ Icarus and every run of the top-level bench on the RTL. Other targets:
 | `make scan-shift` | Shifts a pattern through every scan chain of the final netlist in Verilator |
 | `make scan-shift-bad` | Runs the scan shift check on damaged copies, each of which must fail |
 | `make signoff-ci` | Runs sign-off's function checks (lock, design, bench) |
-| `make eco` | Splits the clock nets with load pins over 40 ps at SS by copying their drivers (up to four passes, the top of each tree left alone), upsizes a clock gate that drives one slow load to ICGx8DC and a memory's own clock driver over 40 ps to BUFx16f, repairs slew, setup and hold on the routed database (its own extraction, with via resistances, over placement estimates for the nets it changes), resizes the driver of or buffers each data net still over its slew target on the routed wires (`flow/eco_slew.tcl`), rebuilds the repeaters of the scan_out ports, adds the pclk port buffer, gives every net a guide and the clock nets above the leaves guides on M6 and M7, routes every net again from its guides and runs `make eco-vt` (variant `eco`); then runs `make eco-fix` `ECO_FIX_PASSES` times (once unless set; each pass costs a detailed route of the whole die) |
+| `make eco` | Splits the clock nets with load pins over 40 ps at SS by copying their drivers (up to four passes, the top of each tree left alone), upsizes a clock gate that drives one slow load to ICGx8DC and a memory's own clock driver over 40 ps to BUFx16f, repairs slew, setup and hold on the routed database (its own extraction, with via resistances, over placement estimates for the nets it changes), resizes the driver of or buffers each data net still over its slew target on the routed wires (`flow/eco_slew.tcl`), rebuilds the repeaters of the scan_out ports, adds the pclk port buffer, gives every net a guide and the clock nets above the leaves guides on M6 and M7, routes every net again from its guides and runs `make eco-vt` (variant `eco`); then runs `make eco-fix` `ECO_FIX_PASSES` times (once unless set; each pass costs a detailed route of the whole die). It redoes only when the flow's routed database, the ECO's scripts or `ECO_FIX_PASSES` change in content (`eco.inputs` in the ECO results); `make eco-run` runs it whatever its inputs |
 | `make eco-route` | Runs the ECO's detailed route again from its repaired database (every signal wire destroyed, every net routed from its guides), then `make eco-vt` |
 | `make eco-fix` | One more ECO pass on the ECO's latest routed database: times every net as routed with its own extraction, splits the clock nets still over the split limits, moves the driver of a top net with a load pin over 60 ps toward its loads, resizes the driver of or buffers each data net over its slew target on the routed wires (`flow/eco_slew.tcl`), before `repair_design` and again after it, repairs setup and hold, moves the long M2 to M5 guides of the clock nets above the leaves to M6 and M7, then routes every net from its guides again (`make eco-route ECO_ROUTE_INPUT=6_2_fix_repaired`) and runs `make eco-vt` |
 | `make eco-vt` | Extracts the ECO's routed database and moves the cells of each setup path under 5 ps, and the driver of each data pin over 66 ps of slew, from LVT or RVT to SLVT (same footprint, no wire changed), then runs `make eco-hold-find` on the result and applies its list, then the final report and GDS |
