@@ -514,14 +514,14 @@ M9 straps down to the rails and to the macros' M4 pins. The M9 straps are the bl
    * - M9
      - VDD and VSS pairs, 1.2 um apart
      - 0.8
-     - 7.2 a pair
+     - 7.2 a pair, and a strap beside each rail end (below)
 
+The 3% drop target (21 mV at 0.7 V) is shared with the top level, and the block takes 1% of it (7 mV).
 The pitch of the M9 pairs sets both the drop and the routing cost of the grid. Every pair carries two
 columns of two-cut stacks, one to each rail of its net, and every stack crosses M3 to M7. At 75 mW (TT,
 each SRAM at 2 mW) the cells draw about 84 mA, or 0.9 uA per micron of rail. A rail fed at both ends
 by stacks L apart drops I L\ :sup:`2` R / 8, with R about 27 ohm/um for the M1 and M2 rails in
-parallel. The 3% target (21 mV at 0.7 V) is shared with the top level, and the block takes 1% of it
-(7 mV).
+parallel.
 
 .. list-table::
    :header-rows: 1
@@ -530,7 +530,7 @@ parallel. The 3% target (21 mV at 0.7 V) is shared with the top level, and the b
      - Stacks
      - Rail drop (mV)
      - Stack drop (mV)
-   * - 7.2 (full-03)
+   * - 7.2
      - 29,000
      - 0.2
      - 0.2
@@ -549,41 +549,28 @@ parallel. The 3% target (21 mV at 0.7 V) is shared with the top level, and the b
 
 The average drop alone would allow a pitch of about 35 um, but the worst drop is local. A cell that draws
 a current I midway between stacks L apart drops I L R / 4, and the bays between the north memories hold
-the magnitude memory's read registers and large clock-tree buffers. On the routed database of ``full-06``,
-with one pair every 14.4 um, sign-off measured an average drop of 0.8 mV and a worst drop of 10.9 mV
-(1.56%) on VDD and 13.7 mV (1.95%) on VSS, both near y = 151 um in those bays. That is within the 3%
-target and twice the block's 1% share.
+the magnitude memory's read registers and large clock-tree buffers, so the pitch is 7.2 um. One pair
+every 14.4 um is placed first, and the macro placement follows it, so that every macro lies under a whole
+pair and every channel or bay between macros holds a pair (with channels of 28 um and bays of 20 um,
+14.4 um is the widest pitch that serves both). A second pair stands midway between every two. The pairs
+are centered on the core, so that the rail ends beyond the outer stacks are under 7 um.
 
-The pairs therefore stand every 7.2 um. One pair every 14.4 um is placed first, and the macro placement
-follows it, so that every macro lies under a whole pair and every channel or bay between macros holds a
-pair (with channels of 28 um and bays of 20 um, 14.4 um is the widest pitch that serves both). A second
-pair stands midway between every two. The grid takes about 24,000 stacks, twice the count at 14.4 um. A
-probe on a placed database, with the same activity on every net, gave a worst drop 0.37 to 0.43 times
-that of the 14.4 um grid. The pairs are centered on the core, so that the rail ends beyond the outer
-stacks are under 7 um.
-
-On the routed database of ``full-07`` sign-off measured a worst drop of 6.3 mV (0.90%) on VDD and
-10.0 mV (1.43%) on VSS, with an average of 0.35 mV. The worst VSS drop fell by a quarter, not by half.
-Every one of the worst pins of both nets lay at an end of the rails: a rail stops at each core side and
-at each memory's halo, and beyond the last stack of its net it is fed from one side only. A rail end
-of length L drawing I per micron drops I L\ :sup:`2` R / 2, four times the drop midway between two
-stacks 2L apart. The pairs follow the macro placement, not the memories' edges, so such ends were up
-to 7.6 um long, and a strap standing in a halo feeds no rail (VSS beside the magnitude memory: its
-strap 0.2 um inside the halo, the next one 6.6 um out, 10.0 mV at a large clock-tree buffer there).
-
-So wherever a net's nearest strap lies more than 1.5 um from a rail end, the grid adds one M9 strap of
-that net as near to the end as the 1.2 um gap to the other straps allows (``PDN_END_REACH``). The
-memories of ``full-07``'s floorplan take 14 such straps. On ``full-07``'s placement and power, with the
-grid rebuilt and the sign-off drop analysis run again, the worst drop fell from 1.43% to 0.64% on VSS
-and from 0.90% to 0.54% on VDD (a probe, outside the sign-off run, and an estimate like all drop
-figures here). On the routed database of ``full-08``, whose floorplan took the same 14 straps, sign-off
-measured 5.49 mV (0.78%) on VDD and 4.82 mV (0.69%) on VSS, at clock-tree buffers near the weight
-memories, with averages of 0.29 and 0.26 mV: within the block's share.
+A rail stops at each core side and at each memory's halo, and beyond the last stack of its net it is fed
+from one side only. A rail end of length L drawing I per micron drops I L\ :sup:`2` R / 2, four times the
+drop midway between two stacks 2L apart, and a strap standing in a halo feeds no rail. So wherever a
+net's nearest strap lies more than 1.5 um from a rail end, the grid adds one M9 strap of that net as near
+to the end as the 1.2 um gap to the other straps allows (``PDN_END_REACH``); the floorplan's memories
+take 14 such straps.
 
 The M8 straps are narrow enough to let the stacks of both nets pass beside them, since a strap over a
 rail would cut that rail off from the M9 pair above it. Each strap lies exactly midway, 75 nm from the
-stack pads on either side. Each macro's M4 supply pins are reached by stacks
-from the pair over it, and the flow stops at the floorplan if a macro has no stack on either net.
+stack pads on either side. Each macro's M4 supply pins are reached by stacks from the pair over it, and
+the flow stops at the floorplan if a macro has no stack on either net.
+
+The last sign-off that measured the drop, on the routed database of ``full-08``, whose grid is this one,
+gave a worst drop of 5.49 mV (0.78%) on VDD and 4.80 mV (0.69%) on VSS, at clock-tree buffers near the
+weight memories: within the block's share (estimates, with each SRAM at 2 mW). The layout of the current
+RTL has not yet been through sign-off.
 
 Clock tree
 ----------
